@@ -1,0 +1,549 @@
+Pierrot-FBD specification
+=========================
+
+Pierrot-FBD reads compressed reference frames from DRAM over an AXI4 read
+port and delivers them as 8-bit raster lines on a 128-bit AXI4-Stream output
+to the cluster and center-stack display pipelines. It is hardened on IHP
+SG13G2 as one flat macro, ``pierrot_fbd``, with one clock, ``clk``, at 115 MHz
+(8.695 ns). Each panel is at most 1920 x 720 at 60 Hz.
+
+This document fixes every bit position, encoding and cycle rule that the RTL,
+the reference model and the testbench share. The ports and the command set
+are tabulated in the Pierrot-FBD interface description.
+
+Data format
+-----------
+
+Frames
+~~~~~~
+
+A frame is a luma plane of W x H samples followed by an interleaved CbCr
+plane of W x H/2 samples. W is a multiple of 16 from 16 to 1920 and H is a
+multiple of 8 from 8 to 720. Each plane is cut into tile rows four lines
+tall, so a frame has H/4 luma tile rows and H/8 chroma tile rows, and every
+tile row holds W/16 tiles. Tile row ``r`` of a plane starts at
+``base + r * pitch``, where ``base`` is the plane's base address. The tiles of
+a row lie at consecutive 32-byte addresses.
+
+The tile rows of a frame are numbered in the order in which they are output,
+luma rows first. This global row number ``g`` runs from 0 to 3H/8 - 1 and
+selects the raster bank ``g mod 2``.
+
+Tiles
+~~~~~
+
+A tile covers 16 x 4 samples of one plane and occupies 32 bytes. Byte ``k``
+of the tile in DRAM is bits ``8k+7:8k`` of a 256-bit word ``T``. An AXI beat
+carries 16 bytes, so beat 0 of a tile is ``T[127:0]`` and beat 1 is
+``T[255:128]``.
+
+===============  =============  ================================================
+field            bits of T      meaning
+===============  =============  ================================================
+base             7:0            base value that predicts the tile's first row
+profile          10:8           index of the coefficient allocation profile
+reserved         15:11          ignored
+direction k      17+2k:16+2k    prediction direction of sub-block k (k = 0 to 3)
+reserved         31:24          ignored
+sub-block k      87+56k:32+56k  packed coefficients of sub-block k
+===============  =============  ================================================
+
+Sub-block ``k`` covers tile columns ``4k`` to ``4k+3`` on all four lines.
+Inside a sub-block's 56-bit field, coefficients ``c = 0`` to 15 are packed
+from bit 0 upwards in order of ``c``, each with the width ``w[c]`` that the
+profile gives. A coefficient is a two's-complement number of ``w[c]`` bits. A
+width of zero gives the value 0. Bits above the last coefficient are ignored.
+
+Coefficient ``c`` is the entry ``C[i][j]`` of the sub-block's 4 x 4
+coefficient matrix with ``j = c div 4`` and ``i = c mod 4``. The coefficients
+are therefore stored column by column, which lets the second pass of the
+transform emit residual rows top to bottom.
+
+Allocation profiles
+~~~~~~~~~~~~~~~~~~~
+
+Eight profiles are held on chip. A profile gives each coefficient position
+``c`` a width ``w[c]`` of 0 to 8 bits and a dequantization shift ``s[c]`` of
+0 to 7. The widths of a profile sum to at most 56. The parser checks a
+profile when it is loaded and stores with it the bit offset of every
+position, ``o[c] = w[0] + ... + w[c-1]``.
+
+Decoding
+--------
+
+Dequantization
+~~~~~~~~~~~~~~
+
+A coefficient ``q`` with shift ``s`` becomes
+
+* ``d = 0`` when ``q = 0``,
+* ``d = q * 2^s`` when ``q != 0`` and ``s = 0``,
+* ``d = q * 2^s + 2^(s-1)`` when ``q > 0`` and ``s > 0``,
+* ``d = q * 2^s - 2^(s-1)`` when ``q < 0`` and ``s > 0``.
+
+The added half step centres the value in its quantization interval. The
+magnitude of ``d`` is at most 16,448, so ``d`` fits 16 signed bits.
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The residual of a sub-block is ``R = (H x D x H + 8) >> 4``, taken element
+by element with an arithmetic shift, where ``D`` is the dequantized
+coefficient matrix and ``H`` is the order-4 Hadamard matrix in natural order::
+
+    H = |  1   1   1   1 |
+        |  1  -1   1  -1 |
+        |  1   1  -1  -1 |
+        |  1  -1  -1   1 |
+
+The sum before the shift fits 20 signed bits and the residual fits 16. The
+final shift rounds half up, so -8 becomes 0 and 8 becomes 1.
+
+The transform follows the two-pass structure of Hardware design of a
+scalable and fast 2-D Hadamard transform for HEVC video encoder (section
+2.3), four values per cycle. In cycle ``j`` of a sub-block the first pass
+(the row pass) takes coefficients ``4j`` to ``4j+3``, that is column ``j`` of
+``D``, and writes ``H`` times that column into column ``j`` of a transposing
+register array. In cycle ``i`` of the next sub-block period the second pass
+(the column pass) reads row ``i`` of the array, multiplies it by ``H`` and
+emits residual row ``i`` after the rounding shift. The two passes stream
+without a bubble between sub-blocks, so the array is double-buffered or
+read and written in alternate orientation.
+
+Prediction and reconstruction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 4-sample row of a sub-block is predicted from the row above it, ``A[0]``
+to ``A[3]``, along the sub-block's direction. For the first row of a
+sub-block the row above is replaced by an edge row:
+
+* sub-block 0: ``A[x] = base`` for every ``x``;
+* sub-block ``k > 0``: ``A[x]`` is the reconstructed sample of line ``x`` in
+  column 3 of sub-block ``k - 1`` (its right-hand column, read top to bottom).
+
+=========  ===========  ===================================================
+direction  name         prediction ``P[x]``, x = 0 to 3
+=========  ===========  ===================================================
+0          vertical     ``A[x]``
+1          down-left    ``A[min(x + 1, 3)]``
+2          down-right   ``A[max(x - 1, 0)]``
+3          mean         ``(A[0] + A[1] + A[2] + A[3] + 2) >> 2``
+=========  ===========  ===================================================
+
+The reconstructed sample is ``clip(P[x] + R[i][x], 0, 255)``. Every row
+depends on the one before it, so prediction, residual add and clip form a
+loop of one cycle per row, and nothing else is placed on that loop.
+
+A tile whose read ended in an AXI error response is decoded as a flat tile of
+value 0. Every one of its 64 samples is output as 0.
+
+Output order
+~~~~~~~~~~~~
+
+A tile row is output line by line, each line left to right in beats of 16
+samples. Sample ``n`` of a beat lies in ``m_pix_tdata[8n+7:8n]``, with the
+leftmost sample in ``n = 0``. Beat ``x`` of a line carries the line of tile
+``x``. The chroma plane's samples are output as stored, Cb and Cr
+interleaved.
+
+Throughput
+----------
+
+A lane decodes one tile every 16 cycles at four coefficients per cycle.
+Three lanes produce 12 samples per cycle. A 1920-wide tile row holds 120
+tiles and fills a raster bank in 640 cycles, while the output drains a bank
+at 16 samples per cycle in 480 cycles. A frame of ``R`` tile rows 1920 wide
+therefore takes ``(R - 1) x 640 + 480`` cycles from its first to its last
+output beat at full rate. Against the goal of 12,000 samples per 1,000
+cycles, which allows ``R x 640`` cycles, this leaves 160 cycles for the whole
+frame, whatever ``R`` is. Any lane stall in the frame's steady state uses up
+this allowance.
+
+The testbench's workload run outputs a frame 1920 x 16 (four luma rows and
+two chroma rows, ``R = 6``), ideally 46,080 samples in 3,680 cycles, or
+12,522 samples per 1,000 cycles.
+
+Lane count
+~~~~~~~~~~
+
+``NUM_LANES`` is a parameter of the top. It was chosen between 2 and 3 after
+the first synthesis. Two lanes cap the rate at 8,000 samples per 1,000 cycles,
+and four lanes would book every cycle of every memory without adding rate.
+The chosen value and the trial figures are kept in the run records.
+
+Units
+-----
+
+=======================  ==================  ===================================
+instance                 module              function
+=======================  ==================  ===================================
+``u_reset_sync``         ``fbd_reset_sync``  reset release, bypassed in test
+``u_cmd``                ``fbd_cmd``         packet parser, configuration,
+                                             profile table, frame state
+``u_axi_rd``             ``fbd_axi_rd``      tile-row addresses, bursts,
+                                             credits, read-data registers
+``u_tile_buf``           ``fbd_tile_buf``    128-tile ring, write schedule,
+                                             tile hand-out to lanes
+``u_lane[L]``            ``fbd_lane``        unpack, dequantizer, row pass,
+                                             transposing array, column pass
+``u_lane[L].u_recon``    ``fbd_recon``       prediction, residual add, clip,
+                                             row staging
+``u_raster``             ``fbd_raster``      raster banks, drain, output
+                                             stream and markers
+=======================  ==================  ===================================
+
+The wrappers ``fbd_sram_256x64``, ``fbd_sram_512x64``, ``fbd_clock_gate`` and
+``fbd_reset_sync`` each hold one kit cell or a flop pair. The SRAM wrappers
+name the kit macro instance ``u_sram`` and the clock gate wrapper names its
+cell ``u_cg``.
+
+Memories
+--------
+
+All macros are single-port. Every write is a whole 64-bit word, so the bit
+masks are tied high. The BIST inputs are tied low, ``A_BIST_EN`` low and
+``A_DLY`` high. ``A_MEN`` is held low while ``scan_en`` is high, so that scan
+shift does not touch the arrays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - content
+   * - ``u_tile_buf.u_ram0``, ``u_tile_buf.u_ram1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - slot ``s``, beat ``b`` of a tile at address ``2s + b``, with bits
+       63:0 of the beat in ram0 and bits 127:64 in ram1
+   * - ``u_raster.u_bank0_ram0``, ``u_raster.u_bank0_ram1``,
+       ``u_raster.u_bank1_ram0``, ``u_raster.u_bank1_ram1``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - line ``l`` of tile ``x`` at address ``l x W/16 + x``, with samples 0
+       to 7 in ram0 and samples 8 to 15 in ram1
+
+The 256x64 pair holds 128 tiles in flight against DRAM latency. Each bank of
+the 512x64 pairs holds one tile row of four lines up to 1920 samples wide
+(480 words).
+
+Slot schedule
+~~~~~~~~~~~~~
+
+A free-running counter ``phase`` counts 0 to 15 from reset release. Lane
+``L`` owns the tile buffer in the two cycles with ``phase = S[L]`` and
+``S[L] + 1``, with ``S = {0, 5, 10}`` for three lanes and ``{0, 8}`` for two.
+AXI beats are written to the tile buffer only in the other phases, so at three
+lanes the tile buffer is busy at most 12 cycles in 16 and needs no arbiter.
+
+A lane writes its four ram0 words of a tile in four consecutive cycles and its
+four ram1 words exactly eight cycles later, at a fixed latency from its first
+tile-buffer read. With starts five cycles apart the lanes' writes to one macro
+never meet, so the raster banks need no arbiter either. The draining bank is
+never written.
+
+Burst cover
+~~~~~~~~~~~
+
+A burst carries at most 16 beats (8 tiles), never crosses a 4 KB boundary
+and never runs past the end of a tile row. It is issued when the free slots
+of the tile buffer cover its tiles. At full rate, the 120 slots beyond one
+burst cover ``120 x 16 / 3 = 640`` cycles, 5.6 us of read latency.
+
+Internal interfaces
+-------------------
+
+These signals connect the units at the top. Widths assume ``NUM_LANES = 3``.
+Every signal named here is driven from a flop unless it is marked
+combinational.
+
+Command parser to the other units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  =====  =================================================
+signal                 bits   meaning
+=====================  =====  =================================================
+``frame_start``        1      one-cycle pulse when a frame start is accepted
+``cfg_tiles``          7      W/16, stable from ``frame_start`` to frame end
+``cfg_luma_rows``      8      H/4
+``cfg_chroma_rows``    7      H/8
+``cfg_luma_base``      32     luma plane base address
+``cfg_chroma_base``    32     chroma plane base address
+``cfg_pitch``          32     bytes between tile rows of a plane
+``cfg_dest``           1      ``m_pix_tdest`` of the frame
+``profile_table``      1664   entry ``(p, c)`` at bits ``13(16p + c) + 12 :
+                              13(16p + c)``, with ``w`` in bits 3:0, ``s`` in
+                              6:4 and ``o`` in 12:7 of the entry
+``packet_error``       1      one-cycle pulse for each rejected packet
+=====================  =====  =================================================
+
+``fbd_raster`` returns ``frame_done``, a one-cycle pulse when the frame's
+last output beat is accepted. The parser holds its frame-busy state from
+``frame_start`` until ``frame_done``.
+
+AXI read master to tile buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``beat_valid``, ``beat_data[127:0]`` and ``beat_error`` carry one read beat,
+in order, from the AXI boundary registers. ``beat_error`` is ``rresp[1]``.
+The tile buffer queues the beat and writes it to the next slot and beat
+position. ``m_axi_rready`` is low whenever the queue could not take a beat
+that arrives in the next cycle. The tile buffer returns ``slot_release``, a
+one-cycle pulse each time a lane has read the second beat of a tile. The
+read master starts with 128 free slots, takes a burst's tiles at issue and
+gives one back on each ``slot_release``.
+
+Tile buffer to lanes
+~~~~~~~~~~~~~~~~~~~~
+
+A tile is handed to lane ``L`` when, one cycle before ``phase = S[L]``, its
+two beats are in the tile buffer and its bank accepts it. The tile buffer
+reads beat 0 with ``phase = S[L]`` and beat 1 in the next cycle. Call the
+cycle of the beat-0 read ``t0``.
+
+======================  =====  ================================================
+signal                  bits   meaning
+======================  =====  ================================================
+``tile_claim[L]``       1      high in cycle ``t0``
+``tile_data``           128    beat data from the capture flops, shared by all
+                               lanes; beat 0 in ``t0 + 2``, beat 1 in
+                               ``t0 + 3``
+``tile_beat[L]``        1      high in ``t0 + 2`` and ``t0 + 3`` for lane L
+``tile_tag``            11     valid with beat 0: ``error`` (bit 0), ``bank``
+                               (bit 1), ``last`` (bit 2, last tile of its
+                               row), ``x`` (bits 9:3, tile index in the row),
+                               bit 10 reserved (0)
+======================  =====  ================================================
+
+The tile buffer tells the raster of a new tile row with ``row_open`` (one
+cycle, with the first tile's hand-out), ``row_bank``, ``row_first`` (the
+frame's first row), ``row_chroma`` (the chroma plane's first row) and
+``row_final`` (the frame's last row). The raster returns ``bank_free[1:0]``.
+The first tile of a row is handed out only when its bank is free, and the
+tile buffer then treats the bank as filling until that row's last tile has
+been handed out.
+
+Reconstruction to raster
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``fbd_recon`` drives one write port, which is also the write port of
+its ``fbd_lane``.
+
+==================  =====  ====================================================
+signal              bits   meaning
+==================  =====  ====================================================
+``wr_valid``        1      write this cycle
+``wr_half``         1      0 for ram0 (samples 0 to 7), 1 for ram1 (8 to 15)
+``wr_bank``         1      bank of the tile's row
+``wr_line``         2      tile line 0 to 3
+``wr_x``            7      tile index in the row
+``wr_last``         1      last word of the row's last tile (ram1, line 3)
+``wr_data``         64     sample ``n`` of the half in bits ``8n+7:8n``
+==================  =====  ====================================================
+
+The first ram0 write of a tile comes ``RECON_WRITE_DELAY`` cycles after
+``t0``, lines 0 to 3 in consecutive cycles, and the ram1 writes follow at
+``RECON_WRITE_DELAY + 8``. The raster adds ``line x W/16`` to ``x`` and
+writes the word. A bank becomes full with the write that carries
+``wr_last``.
+
+Raster banks
+~~~~~~~~~~~~
+
+Each bank is free, filling, full or draining. ``row_open`` makes a free bank
+filling. ``wr_last`` makes it full. A full bank starts draining when the
+output is not draining the other bank and the other bank does not hold an
+older row, and it becomes free after its last read. The drain reads both
+macros of a bank in the same cycle, one output beat, and takes the data from
+``A_DOUT`` into flops with no logic in between. An output queue absorbs the
+read latency, and reads are issued only against free queue entries, so
+back-pressure on ``m_pix_tready`` loses nothing.
+
+Output markers
+--------------
+
+====================  =========================================================
+signal                set on
+====================  =========================================================
+``m_pix_tlast``       the last beat of every line
+``m_pix_tuser[0]``    the first beat of the frame
+``m_pix_tuser[1]``    the first beat of the chroma plane
+``m_pix_tuser[2]``    the last beat of the frame, when an error is pending
+``m_pix_tdest``       every beat of the frame, from the frame-start packet
+====================  =========================================================
+
+A rejected packet or an AXI error response sets a pending error. The pending
+error is read, and cleared, when the frame's last beat is read from its bank.
+An AXI error of a frame's tile is always pending by then, because the tile
+passes through a lane before the bank can drain. A rejected packet is always
+parsed between frames, because the parser takes no word while a frame is in
+progress, so it is reported on the next frame's last beat.
+
+Command packets
+---------------
+
+Packets are words on the 32-bit command stream. ``s_cmd_tuser`` marks the
+first word of every packet and ``s_cmd_tlast`` its last word. Word 0 is the
+header: opcode in bits 7:0, packet length in words (header included) in bits
+15:8, and an argument in bits 18:16. Other header bits are ignored.
+
+=======  ============  ======  ================================================
+opcode   name          length  payload and checks
+=======  ============  ======  ================================================
+0x01     ``GEOMETRY``  2       word 1: W in bits 10:0, H in bits 26:16. W a
+                               multiple of 16 from 16 to 1920, H a multiple of
+                               8 from 8 to 720.
+0x02     ``BASES``     4       words 1 to 3: luma base, chroma base, pitch.
+                               Bits 4:0 of each are zero.
+0x03     ``PROFILE``   5       header bits 18:16: profile index. Words 1 to 4:
+                               byte ``c`` (``c = 0`` to 15) in bits
+                               ``8(c mod 4) + 7 : 8(c mod 4)`` of word
+                               ``1 + c div 4``, with ``w[c]`` in bits 3:0,
+                               ``s[c]`` in bits 6:4 and bit 7 zero. Every
+                               ``w[c]`` is at most 8 and their sum at most 56.
+0x04     ``FRAME``     1       header bit 16: ``m_pix_tdest``. Geometry has
+                               been loaded (W is not 0).
+=======  ============  ======  ================================================
+
+A packet is rejected when its opcode is unknown, its length field is not the
+opcode's length, ``s_cmd_tlast`` arrives before the last word or is missing
+on it, a word with ``s_cmd_tuser`` arrives inside it, or its payload fails a
+check. A rejected packet changes no configuration and raises
+``packet_error``. After a rejection and after reset, the parser drops words
+until a word with ``s_cmd_tuser`` arrives, and that word starts a new packet.
+An accepted packet takes effect as a whole after its last word.
+
+The parser takes no word while a frame is in progress, from the accepted
+``FRAME`` packet until that frame's last beat has left, and it may hold
+``s_cmd_tready`` low for a few cycles after any packet. Configuration and
+profiles therefore never change under a frame.
+
+Reset
+-----
+
+The block has one clock domain and one reset. ``rst_n`` is asserted
+asynchronously and released through ``fbd_reset_sync``, two flops, which
+``test_mode`` bypasses. While the reset is asserted, ``s_cmd_tready``,
+``m_axi_rready``, ``m_axi_arvalid`` and ``m_pix_tvalid`` are low, so no port
+takes a transfer.
+
+A reset ends every frame, empties the tile buffer, frees both banks, clears
+the pending error and returns the configuration to its reset values: W, H,
+bases and pitch 0 and every profile entry 0. Reads that were outstanding are
+forgotten. The memory fabric's port must be reset with ``rst_n``, so that no
+beat of an earlier read arrives afterwards. After reset the parser drops
+words until a word with ``s_cmd_tuser``, so a reset in the middle of a packet
+cannot turn the packet's remainder into a command. A word offered in the
+first cycle after the reset is released is taken as soon as
+``s_cmd_tready`` rises.
+
+Clocking and test
+-----------------
+
+=============  =================================================================
+name           use
+=============  =================================================================
+``clk``        the only clock, 8.695 ns in mode ``func`` and 40 ns in ``shift``
+``rst_n``      asynchronous reset, active low
+``scan_en``    scan shift enable, 0 in ``func`` and 1 in ``shift``
+``test_mode``  bypasses the reset synchronizer, 0 in ``func`` and 1 in ``shift``
+``scan_in``    eight scan chain inputs
+``scan_out``   eight scan chain outputs, tied low in the RTL until stitching
+=============  =================================================================
+
+Every flop is a scan flop. The flops are stitched by location after the first
+global placement into eight chains of nearly equal length, and no chain ends
+on the reset synchronizer's first stage.
+
+Clock gates are written in the RTL as ``fbd_clock_gate`` (sg13g2_slgcp_1,
+with ``scan_en`` on its test enable). A unit gate opens each lane and its
+reconstruction, the profile table, the tile buffer datapath and the raster
+datapath from a registered busy flag. Stage gates inside a unit open on the
+valid bit of the stage ahead and clock data registers only. Valid bits stay
+on the unit clock, because a valid bit behind its own stage gate could never
+clear. Every enable comes from a register decoded one cycle early, with at
+most two gate levels before the clock gate. At least 90% of the flops are
+behind a gate.
+
+Operand isolation holds the dequantizer and transform inputs still for idle
+lanes and zero-width coefficients. A zero-width coefficient keeps its input
+register closed and is forced to zero after the dequantizer.
+
+Timing budgets
+--------------
+
+The 512x64 macro sets the clock. At the slow corner its clock-to-output is
+6.42 to 6.59 ns, or 6.74 to 6.92 ns with the 5% derate. After 0.26 ns of
+setup uncertainty and a flop's setup, about 1.2 ns remains for the output wire
+and clock skew, so read data goes from ``A_DOUT`` into a flop next to the pin
+with no logic in between. The 256x64 macro reads in 5.15 to 5.33 ns, which
+leaves about 2.5 ns.
+
+The macros' input hold is long at the slow corner, 1.05 ns on ``A_DIN`` and
+0.85 ns on ``A_ADDR``, against 0.41 and 0.34 ns at the fast corner. The SRAM
+clock pins are tapped from the trunk about 0.5 ns ahead of the register
+leaves. This gains the read path the same 0.5 ns and covers most of the hold,
+while the write side keeps over 5 ns of setup slack. Hold buffers take the
+rest.
+
+Every port is registered at the boundary, so no path runs from port to port.
+The port budgets leave ``8.695 - 0.26 - budget`` inside the block: 4.5 ns
+after an AXI input (budget 3.9 ns), 4.1 ns after a command input (4.35 ns)
+and 4.9 ns before the output stream (3.5 ns). The boundary flops are placed
+next to their pins.
+
+Floorplan
+---------
+
+Utilization is standard-cell plus macro area over core area. The floorplan
+starts at 54%. The six macros cover 786,770 um2. With about 690,000 um2 of
+scan-inserted cells the core is near 2.73 mm2, or 2,340 x 1,170 um at 2:1.
+The outline is fixed from the measured cell area at RTL freeze.
+
+::
+
+    north  ------- clk  rst_n  scan_en  test_mode  scan_in  scan_out -------
+          | bank0_ram0 (N)       |                   | bank1_ram0 (N)       |
+          |   capture + write    | lanes, raster     |   capture + write    |
+          | bank0_ram1 (FS)      | write, drain and  | bank1_ram1 (FS)      |
+          |                      | output mux        |                      |
+          | tile ram0 (N)        |                   |  command parser      |
+          |   capture + write    |                   |  output pipeline     |
+          | tile ram1 (FS)       |                   |                      |
+          | AXI master, R flops  |  command input    |  output flops        |
+    south  -- m_axi_ar* -- m_axi_r* ---- s_cmd_* --------- m_pix_* ----------
+
+Each macro pair faces a channel of 100 um between the macro edges, which
+holds the read capture flops, the write registers, the hold buffers and the
+tie cells, about 23,000 um2 for each pair. The halo is 10 um on a macro's pin
+edge and 40 um on its other edges, which leaves 80 um of rows in the channel,
+about 37% full. Raster bank 0 sits in the north-west corner and bank 1 in the
+north-east, both flush with the core edges. The tile buffer pair sits in the
+west below bank 0, above a south band of about 150 um for the boundary flops.
+Macros keep orientation N or FS, so that their Metal4 supply pins run
+vertically under the Metal5 straps. Metal1 to Metal4 are blocked over the
+macros, so vertical routes use the centre and the gaps beside the pairs.
+
+Every wide interface sits on the south edge, west to east in the port order
+of the interface description, each bus in ascending bit order, because the
+memory fabric and the display pipeline run along the south side of the
+macro. Clock, reset and scan sit on the north edge near its centre.
+
+Signals use Metal1 to Metal5. The power grid uses Metal1 rails, Metal5 straps
+over the macros and wherever the drop target needs them, and TopMetal1 straps
+over the whole core, which are also the supply pins. TopMetal2 stays with the
+SoC. The static drop stays within 3% on VDD and on VSS, with the grid fed at
+the crossings of the TopMetal1 straps with the SoC's TopMetal2 straps.
+
+The clock enters at the north centre and runs down a trunk in the centre,
+with branches into each macro channel and the lane region. Clock gates sit
+beside their registers.
+
+Power
+-----
+
+Power is read at the typical corner from the routed netlist with its
+parasitics and testbench activity. Full load is the testbench's sustained
+workload. Idle (clock running, no commands) and quarter tile rate are two
+short runs of the same testbench. Standard-cell power at idle is at most 15%
+of full load, and at quarter rate at most 40%. Macro power is reported and
+left out of both ratios. The product drains each frame at peak rate and then
+idles, averaging about a fifth of peak with both panels lit.
