@@ -1,0 +1,106 @@
+Pierrot-FBD design review
+=========================
+
+The plan was reviewed before any design work against the requirements alone,
+by working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clock and power
+plans, and the design's own hazards. Each finding below was shown with a
+failing case. Severity S is serious and M minor. The fixes are part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 4 40 25 25
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - test or run that covers it
+   * - DR-1
+     - S
+     - A 1920-wide tile row is 3,840 bytes. Read as one burst split only at
+       4 KB, it issues only when 120 slots are free, so 8 tiles (43 cycles)
+       cover the read latency, and at 100 cycles of latency the rate falls to
+       about 11,000 samples per 1,000 cycles. 240 back-to-back beats also
+       block the lanes' tile reads.
+     - Bursts of at most 16 beats (8 tiles) that never cross 4 KB, issued as
+       soon as their slots are free. Lanes own fixed tile-buffer read
+       cycles.
+     - bench run ``test=workload`` (latency of several hundred cycles,
+       throughput figure), a run whose memory returns beats at full bus rate,
+       and the bench's assertion that no burst crosses 4 KB
+   * - DR-2
+     - S
+     - At a tile-row change a lane starts row r+1 while another still writes
+       row r. With one bank swap after the last write, the lane either waits
+       4 cycles a row or overwrites row r before it drains.
+     - Each bank has its own state (free, filling, full, draining). Tiles
+       carry their row's bank from hand-out, and a drained bank takes the
+       next row at once.
+     - ``test=workload`` throughput figure, and the narrow-frame runs (16 and
+       32 samples wide) checked bit-exactly
+   * - DR-3
+     - S
+     - The lane-count rule could pick two lanes, which cap the rate at 8,015
+       against 12,000, while four lanes book every memory cycle and add no
+       rate.
+     - The goal is 4,000 per lane, and the count is chosen among 2 and 3.
+     - trial synthesis record in runs/ at 2 and 3 lanes
+   * - DR-4
+     - S
+     - With 40 um halos on both facing macros a 100 um channel keeps 20 um of
+       rows against about 23,000 um2 of capture, write, hold and tie cells,
+       so capture flops spill far from ``A_DOUT``.
+     - Halo of 10 um on the pin edge and 40 um elsewhere, 80 um of rows per
+       channel, and the parser moved to the south-east.
+     - the floorplan check on the first placement (capture flops near their
+       ``A_DOUT`` pins) and the placed slow-corner slack of the read paths
+   * - DR-5
+     - S
+     - After a reset of the block alone in the middle of a packet, the
+       packet's remainder is taken as a new header.
+     - ``s_cmd_tuser`` marks each packet's first word, and after a reset or a
+       rejected packet words are dropped until a marked word arrives.
+     - bench reset run, reset in mid-packet and a transfer in the first cycle
+       after reset
+   * - DR-6
+     - M
+     - Three waiting tiles handed out back to back start lanes at cycles 0, 2
+       and 4, so 12 ram0 writes must fit in 11 cycles.
+     - Lanes start in fixed slots of a 16-cycle schedule.
+     - bench runs with output back-pressure and with tile-buffer underflow,
+       checked bit-exactly, and the raster's assertion on write collisions
+   * - DR-7
+     - M
+     - A packet with a wrong length waits until the frame ends, and its error
+       has no beat to be reported on.
+     - A sticky error flag reported on the last beat of the frame in
+       progress or of the next frame.
+     - bench run with bad packets during and between frames
+   * - DR-8
+     - M
+     - A reset of the block alone while reads are outstanding lets their
+       beats be taken as the next frame's tiles.
+     - ``rst_n`` is also the AXI port's reset, stated in the integration
+       notes.
+     - the bench's assertion that no beat arrives with no read outstanding,
+       and the reset run in mid-burst
+   * - DR-9
+     - M
+     - A valid bit behind its own stage clock gate cannot clear after the
+       last row, so the next stage takes the last row again every cycle.
+     - Valid bits stay on the unit-gated clock, and stage gates clock data
+       registers only.
+     - end-of-frame and idle runs checked for repeated rows, and gate-level
+       runs
+   * - DR-10
+     - M
+     - The unit table summed to 31,000 cells, not the 31,500 stated, and the
+       256x64 read margin was overstated.
+     - Both figures corrected.
+     - none needed
+
+The throughput goal has almost no slack. A 1920-wide frame of R tile rows
+takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full
+rate, 160 cycles under the goal, whatever R is. This stands as a risk.
