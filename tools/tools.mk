@@ -1,0 +1,42 @@
+# tool invocations of the flow; the Makefile uses only what is defined here
+
+THREADS := 8
+TOP := pierrot_fbd
+BUILD := build
+KIT_VIEWS := $(FLOW_HOME)/platforms/ihp-sg13g2
+SLOW_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $(KIT_VIEWS)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesis: gatesyn, from its Tcl script (out_dir top parameters sdc rtl..)
+SYNTHESIS = gatesyn tools/synth.tcl
+
+# layout stages: laypnr, one session a stage, with OpenROAD's Tcl
+LAYOUT = laypnr -exit
+
+# pictures: OpenROAD's viewer without a display
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# sign-off
+SIGNOFF = signoff
+
+# equivalence: gatesyn writes the RTL as a reference, eqcheck proves a netlist against it.
+# Scan shift is held off, the scan outputs are taken off both sides, and the synthesis stages guide the
+# search. eqcheck refuses a path through a link and inputs in its working folder, so it runs in the
+# real folder with its inputs one level below.
+# $(1) netlist, $(2) work folder, $(3) synthesis folder
+define EQUIVALENCE
+rm -rf $(2) && mkdir -p $(2)/in
+gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G NUM_LANES=$(NUM_LANES) --remove-port scan_out \
+    --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(RTL_FILES)
+python3 tools/netlist_without_ports.py $(1) $(2)/in/netlist.v $(TOP) scan_out
+cp -r $(3)/stages $(2)/in/stages
+printf '%s\n' "input_paths: [[in/reference.v, in/reference.v.boxes], [in/netlist.v, in/reference.v.boxes]]" \
+    "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
+    "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBS)))]" \
+    "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" "constants: {scan_en: 0}" \
+    "hints: [in/stages]" "threads: $(THREADS)" "budget_wall_s: 3600" "report_json: report.json" \
+    "log_file: eqcheck.log" > $(2)/job.yaml
+cd $$(realpath $(2)) && eqcheck --config job.yaml
+endef
+comma := ,
