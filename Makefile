@@ -1,0 +1,115 @@
+include tools/tools.mk
+
+NUM_LANES ?= 3
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+FLOW_DIR := $(BUILD)/flow
+PLACED := $(FLOW_DIR)/6_placed
+KEYS := $(BUILD)/keys
+FLOW_COMMON := flow/common.tcl flow/settings.tcl
+MEMORY_VIEWS := $(BUILD)/views
+MEMORY_LIBS := $(foreach memory,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
+    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(MEMORY_VIEWS)/$(memory)_$(corner).lib))
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC)
+export MEMORY_VIEWS
+
+.PHONY: all synth synth-lanes place flow-ci eqcheck early check-floorplan check-bad-inputs clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# content keys
+# A step reruns only when the bytes of its inputs or its settings change, not their dates.
+$(KEYS)/%.key: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(KEY_$*)'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# memory views
+# run-time copies of the kit's memory Liberty, with the read data capacitance limit in picofarads
+$(MEMORY_VIEWS)/%.lib: $(KIT_VIEWS)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14" *;/max_capacitance : 0.064 ;/' $< > $@
+	@grep -q "max_capacitance : 0.064 ;" $@
+
+# synthesis
+KEY_synth := $(TOP) NUM_LANES=$(NUM_LANES)
+$(KEYS)/synth.key: $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FUNC) $(MEMORY_LIBS)
+
+$(SYNTH_NETLIST): $(KEYS)/synth.key
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIS) $(SYNTH_DIR) $(TOP) NUM_LANES=$(NUM_LANES) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(SYNTH_DIR)/synth.log
+
+synth: $(SYNTH_NETLIST)
+
+# trial synthesis at each lane count, kept apart from the flow's netlist
+synth-lanes:
+	$(MAKE) synth NUM_LANES=2 SYNTH_DIR=$(BUILD)/synth_lanes2 KEYS=$(BUILD)/keys_lanes2
+	$(MAKE) synth NUM_LANES=3 SYNTH_DIR=$(BUILD)/synth_lanes3 KEYS=$(BUILD)/keys_lanes3
+
+# layout stages, each a database and a DEF
+stage_script = flow/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl
+
+$(KEYS)/1_floorplan.key: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(MEMORY_LIBS)
+$(KEYS)/2_scan_swap.key: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(KEYS)/3_power_grid.key: $(FLOW_DIR)/2_scan_swap.odb flow/power_grid.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(KEYS)/4_global_place.key: $(FLOW_DIR)/3_power_grid.odb flow/global_place.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(KEYS)/5_scan_stitch.key: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(KEYS)/6_placed.key: $(FLOW_DIR)/5_scan_stitch.odb flow/placed.tcl $(FLOW_COMMON) $(SDC_FUNC)
+
+$(FLOW_DIR)/%.odb: $(KEYS)/%.key
+	@mkdir -p $(FLOW_DIR)
+	$(FLOW_ENV) $(LAYOUT) $(stage_script) > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
+	@grep -E "^(floorplan|scan swap|scan stitch):|^(worst slack|tns)" $(FLOW_DIR)/$*.log || true
+
+$(PLACED).def $(PLACED).v: $(PLACED).odb ;
+
+$(KEYS)/picture.key: $(PLACED).def flow/picture.tcl flow/settings.tcl
+
+$(PLACED).png: $(KEYS)/picture.key
+	PICTURE_DEF=$(PLACED).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/picture.log; exit 1; }
+
+place: $(PLACED).odb $(PLACED).png
+
+# checks
+flow-ci: $(PLACED).odb
+	$(FLOW_ENV) $(LAYOUT) flow/ci_checks.tcl
+	$(FLOW_ENV) FLOW_SDC=$(SDC_SHIFT) $(LAYOUT) flow/ci_checks.tcl
+
+check-floorplan: $(PLACED).odb
+	$(FLOW_ENV) $(LAYOUT) scripts/check_floorplan.tcl
+
+early: $(PLACED).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED).def
+
+# Each case feeds a check a deliberately bad design or constraint, and that check must fail on it.
+CASES := $(sort $(wildcard tests/cases/layout/*.tcl))
+check-bad-inputs: $(PLACED).odb
+	@for case in $(CASES); do \
+	    script=$$(sed -n 's/^# script: //p' $$case); check=$$(sed -n 's/^# fails: //p' $$case); \
+	    says=$$(sed -n 's/^# says: //p' $$case); sdc=$$(sed -n 's/^# sdc: //p' $$case); \
+	    log=$(FLOW_DIR)/cases/$$(basename $$case .tcl).log; mkdir -p $(FLOW_DIR)/cases; \
+	    $(FLOW_ENV) FLOW_SDC=$${sdc:-$(SDC_FUNC)} CHECK_CASE=$$case $(LAYOUT) $$script > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $$check:" $$log && grep -qF "$$says" $$log; then \
+	        echo "$$case: $$check fails as it should"; \
+	    else \
+	        echo "$$case: $$check did not fail (exit $$status, see $$log)"; exit 1; \
+	    fi; \
+	done
+
+# equivalence of the placed netlist with the RTL
+EQ_DIR := $(BUILD)/eqcheck
+eqcheck: $(PLACED).v
+	$(call EQUIVALENCE,$(PLACED).v,$(EQ_DIR),$(SYNTH_DIR))
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KEYS) $(EQ_DIR)
