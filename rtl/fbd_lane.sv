@@ -50,7 +50,7 @@ module fbd_lane (
   logic [95:0]           payload_low;
   logic [127:0]          payload_high;
   logic [3:0][55:0]      sub_blocks;
-  logic [7:0]            edge_base;
+  logic [7:0]            start_base;
 
   logic [31:0][3:0][12:0] profile_groups;
   logic [3:0][12:0]      group_entries;
@@ -84,10 +84,12 @@ module fbd_lane (
   logic [3:0][8:0]       residual;
 
   // unit gate
+  // Reset opens the gate: a simulation that starts with reset already low sees no reset edge,
+  // and flops behind a closed gate would keep their start values.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_held <= 1'b0;
-      busy <= 1'b0;
+      busy <= 1'b1;
     end else begin
       claim_held <= tile_claim;
       busy <= tile_claim | claim_held | tile_beat | fetch_valid | column_valid | residual_valid;
@@ -102,6 +104,7 @@ module fbd_lane (
   );
 
   // stage control
+  // Step 0 is the cycle after beat 0; group j of sub-block k is fetched in step 4k + j.
   assign first_beat_load = tile_beat & ~second_beat;
   assign second_beat_load = tile_beat & second_beat;
 
@@ -116,6 +119,7 @@ module fbd_lane (
       dequantized_valid <= 1'b0;
       column_valid <= 1'b0;
       residual_valid <= 1'b0;
+      vertical <= 1'b0;
     end else begin
       second_beat <= first_beat_load;
       step <= first_beat_load ? 4'd0 : step + 4'd1;
@@ -126,6 +130,7 @@ module fbd_lane (
       dequantized_valid <= coefficient_valid;
       column_valid <= (step == 4'd6) ? dequantized_valid : column_valid;
       residual_valid <= column_valid;
+      vertical <= vertical ^ (step[1:0] == 2'd2);
     end
   end
 
@@ -160,7 +165,7 @@ module fbd_lane (
   end
 
   assign sub_blocks = {payload_high, payload_low};
-  assign edge_base = tile_error ? 8'd0 : tile_base;
+  assign start_base = tile_error ? 8'd0 : tile_base;
 
   // profile entries of one coefficient group
   assign profile_groups = profile_table;
@@ -221,6 +226,7 @@ module fbd_lane (
   end
 
   // dequantizer
+  // q << s with its half step is (2q + 1) << s >> 1, or (2q - 1) << s >> 1 for negative q and s > 0.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       rounded[i] = {coefficient[i][7], coefficient[i]} - {8'd0, coefficient[i][7] & (coefficient_shift[i] != 3'd0)};
@@ -254,7 +260,6 @@ module fbd_lane (
   // transposing register array
   // Shifting alternates between upwards and leftwards each sub-block, so one array holds the
   // sub-block being written while the previous one is read out.
-  assign vertical = step[2] ^ (step[1] & step[0]);
   assign transpose_enable = dequantized_valid | column_valid;
 
   fbd_clock_gate u_transpose_gate (
@@ -321,7 +326,7 @@ module fbd_lane (
     .step(step),
     .residual_valid(residual_valid),
     .residual(residual),
-    .tile_base(edge_base),
+    .tile_base(start_base),
     .tile_directions(tile_directions),
     .tile_x(tile_x),
     .tile_bank(tile_bank),

@@ -37,6 +37,7 @@ module fbd_recon (
   logic [3:0][3:0][7:0]  history;
 
   // edges, directions and tag of the tile in reconstruction
+  // Row i of sub-block k is made in step 8 + 4k + i, modulo 16.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       base <= 8'd0;
@@ -54,7 +55,7 @@ module fbd_recon (
         directions <= {2'd0, directions[7:2]};
       end
       edge_base <= step == 4'd7;
-      edge_left <= (step[1:0] == 2'd3) && (step[3:2] != 2'd1);
+      edge_left <= step[1:0] == 2'd3;
       if (step == 4'd11) begin
         wr_x <= tile_x;
         wr_bank <= tile_bank;
