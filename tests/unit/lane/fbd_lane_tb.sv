@@ -60,7 +60,7 @@ module fbd_lane_tb;
     rng_state = rng_state ^ (rng_state << 13);
     rng_state = rng_state ^ (rng_state >> 7);
     rng_state = rng_state ^ (rng_state << 17);
-    return rng_state[63:32] ^ rng_state[31:0];
+    return 32'((rng_state * 64'h2545_F491_4F6C_DD1D) >> 32);
   endfunction
 
   function automatic int below(int n);
@@ -271,6 +271,7 @@ module fbd_lane_tb;
   int           writes_expected;
   int           writes_seen;
   int           tiles_sent;
+  int           resets;
   int           lane_edges;
   int           lane_edges_seen;
   int           write_delay;
@@ -394,6 +395,28 @@ module fbd_lane_tb;
     end
   endtask
 
+  // reset in the middle of a tile: its writes are dropped and the lane starts afresh
+  task automatic run_reset(int hold);
+    int dropped;
+    dropped = 0;
+    for (int n = 0; n < RING; n++) begin
+      if (expected[n].valid) begin
+        dropped += 1;
+      end
+      expected[n] = '0;
+    end
+    writes_expected -= dropped;
+    resets += 1;
+    last_claim = -100;
+    rst_n = 1'b0;
+    for (int n = 0; n < hold; n++) begin
+      drive_cycle(1'b0);
+      next_cycle();
+    end
+    rst_n = 1'b1;
+    run_slot(1'b0, '0, '0);
+  endtask
+
   function automatic logic [10:0] random_tag(logic allow_error);
     logic [10:0] tag;
     tag = 11'(draw());
@@ -420,6 +443,7 @@ module fbd_lane_tb;
     writes_expected = 0;
     writes_seen = 0;
     tiles_sent = 0;
+    resets = 0;
     lane_edges_seen = 0;
     idle_from = 1 << 30;
     idle_until = 0;
@@ -485,13 +509,20 @@ module fbd_lane_tb;
         default: ;
       endcase
       run_slot(1'b1, random_tile(), random_tag(1'b1));
+      if (below(100) == 0) begin
+        for (int m = below(28); m > 0; m--) begin
+          drive_cycle(1'b0);
+          next_cycle();
+        end
+        run_reset(1 + below(3));
+      end
     end
     run_idle(3);
 
-    if (writes_seen != writes_expected || writes_expected != 8 * tiles_sent) begin
+    if (writes_seen != writes_expected || writes_expected < 7 * tiles_sent) begin
       fail($sformatf("%0d writes seen, %0d expected", writes_seen, writes_expected));
     end
-    $display("lane test: %0d tiles, %0d writes, %0d mismatches", tiles_sent, writes_seen, failures);
+    $display("lane test: %0d tiles, %0d resets, %0d writes, %0d mismatches", tiles_sent, resets, writes_seen, failures);
     if (failures == 0) begin
       $display("LANE PASS");
     end else begin
