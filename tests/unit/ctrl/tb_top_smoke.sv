@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module tb_top_smoke;
+module tb_top_smoke #(
+  parameter int NUM_LANES = 3
+);
 
   localparam int MAX_TILES = 4096;
 
@@ -14,6 +16,8 @@ module tb_top_smoke;
   int frames;
   bit vectors;
   int seed;
+  int min_rate;
+  bit reset_in_frame;
 
   logic clk;
   logic rst_n;
@@ -44,7 +48,9 @@ module tb_top_smoke;
   logic         m_pix_tready;
   logic [7:0]   scan_out;
 
-  pierrot_fbd dut (
+  pierrot_fbd #(
+    .NUM_LANES(NUM_LANES)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
@@ -311,6 +317,8 @@ module tb_top_smoke;
     if (!$value$plusargs("error_tile=%d", error_tile)) error_tile = -1;
     if (!$value$plusargs("frames=%d", frames)) frames = 1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("min_rate=%d", min_rate)) min_rate = 0;
+    reset_in_frame = $test$plusargs("reset_in_frame");
     vectors = $test$plusargs("vectors");
     void'($urandom(seed));
     if (vectors) begin
@@ -343,6 +351,28 @@ module tb_top_smoke;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
+    if (reset_in_frame) begin
+      fork
+        run_frame(1'b1, 1'b1);
+      join_none
+      while (beats_seen < 5) begin
+        @(posedge clk);
+      end
+      disable fork;
+      @(negedge clk);
+      s_cmd_tvalid = 1'b0;
+      rst_n = 1'b0;
+      repeat (3) begin
+        @(posedge clk);
+        if (m_pix_tvalid || m_axi_arvalid || m_axi_rready || s_cmd_tready) begin
+          $display("FAIL: handshake output high in reset");
+          failures++;
+        end
+      end
+      @(negedge clk);
+      rst_n = 1'b1;
+      repeat (3) @(posedge clk);
+    end
     for (int f = 0; f < frames; f++) begin
       tiles_requested = 0;
       run_frame(1'(f), f == 1);
@@ -360,6 +390,10 @@ module tb_top_smoke;
       $display("frame %0d: %0d beats in %0d cycles, %0d samples per 1000 cycles", f, beats_seen,
                last_beat_cycle - first_beat_cycle + 1,
                (16 * beats_seen * 1000) / (last_beat_cycle - first_beat_cycle + 1));
+      if ((16 * beats_seen * 1000) / (last_beat_cycle - first_beat_cycle + 1) < min_rate) begin
+        $display("FAIL: rate below %0d", min_rate);
+        failures++;
+      end
     end
     repeat (20) @(posedge clk);
     if (m_pix_tvalid || !s_cmd_tready) begin

@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# Unit benches of the parser and the top: each run in the simulator and in Verilator.
+# Usage: tests/unit/ctrl/run.sh [poppy|verilator|all]
+set -u
+cd "$(dirname "$0")/../../.."
+
+engine=${1:-all}
+work=build/ctrl/unit
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$work"
+
+# kit models: the clock gate cell with its primitives, the memories' functional views
+cat > "$work/models.f" <<MODELS
+-DFUNCTIONAL
+$cells/sg13g2_udp.v
+$cells/sg13g2_stdcell.v
+$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+$memories/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+$memories/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+MODELS
+
+top_runs=(
+  "+vectors +frames=2"
+  "+width=1920 +height=16 +latency=400 +min_rate=RATE"
+  "+vectors +reset_in_frame +frames=2"
+  "+width=256 +height=16 +reset_in_frame +latency=200"
+  "+width=16 +height=8 +frames=3"
+  "+width=32 +height=16 +stall=500 +gap=300 +frames=2"
+  "+width=1920 +height=8 +error_tile=130 +stall=200 +latency=100"
+  "+width=1024 +height=24 +gap=100 +latency=300 +stall=50"
+)
+
+passed=0
+failed=0
+
+# one run: its log must end in the bench's pass line
+check() {
+  local name=$1 pass_line=$2 log=$3
+  if grep -q "^$pass_line\$" "$log"; then
+    passed=$((passed + 1))
+    echo "pass  $name"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name (log $log)"
+  fi
+}
+
+if [[ $engine == poppy || $engine == all ]]; then
+  poppy sim rtl/fbd_clock_gate.sv rtl/fbd_cmd.sv -f "$work/models.f" tests/unit/ctrl/tb_cmd.sv \
+    --top tb_cmd --seed 1 > "$work/poppy_cmd.log" 2>&1
+  check "poppy cmd" "CMD PASS" "$work/poppy_cmd.log"
+  for lanes in 3 2; do
+    index=0
+    for run in "${top_runs[@]}"; do
+      run=${run/RATE/$((lanes * 4000))}
+      log=$work/poppy_top_${lanes}_$index.log
+      poppy sim -f rtl/files.f -f "$work/models.f" tests/unit/ctrl/tb_top_smoke.sv --top tb_top_smoke \
+        -GNUM_LANES=$lanes --seed $((index + 1)) $run > "$log" 2>&1
+      check "poppy top, $lanes lanes, $run" "SMOKE PASS" "$log"
+      index=$((index + 1))
+    done
+  done
+fi
+
+if [[ $engine == verilator || $engine == all ]]; then
+  options=(--binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4)
+  verilator "${options[@]}" --top-module tb_cmd rtl/fbd_clock_gate.sv rtl/fbd_cmd.sv -f "$work/models.f" \
+    tests/unit/ctrl/tb_cmd.sv --Mdir "$work/vl_cmd" -o sim > "$work/vl_cmd.log" 2>&1
+  "$work/vl_cmd/sim" > "$work/verilator_cmd.log" 2>&1
+  check "verilator cmd" "CMD PASS" "$work/verilator_cmd.log"
+  for lanes in 3 2; do
+    verilator "${options[@]}" --top-module tb_top_smoke -GNUM_LANES=$lanes -f rtl/files.f -f "$work/models.f" \
+      tests/unit/ctrl/tb_top_smoke.sv --Mdir "$work/vl_top_$lanes" -o sim > "$work/vl_top_$lanes.log" 2>&1
+    index=0
+    for run in "${top_runs[@]}"; do
+      run=${run/RATE/$((lanes * 4000))}
+      log=$work/verilator_top_${lanes}_$index.log
+      "$work/vl_top_$lanes/sim" $run +seed=$((index + 1)) > "$log" 2>&1
+      check "verilator top, $lanes lanes, $run" "SMOKE PASS" "$log"
+      index=$((index + 1))
+    done
+  done
+fi
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 && $passed -gt 0 ]]
