@@ -16,9 +16,11 @@ module fbd_lane (
   output logic [63:0]   wr_data
 );
 
+  // cycles from the claim to the first ram0 write, which the stages below fix
   localparam int RECON_WRITE_DELAY = 16;
 
   logic                  claim_held;
+  logic                  idle;
   logic                  busy;
   logic                  lane_clk;
   logic                  second_beat;
@@ -85,16 +87,19 @@ module fbd_lane (
 
   // unit gate
   // Reset opens the gate: a simulation that starts with reset already low sees no reset edge,
-  // and flops behind a closed gate would keep their start values.
+  // and flops behind a closed gate would keep their start values. The flag is kept inverted
+  // so that a flop with a clear pin holds it as written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_held <= 1'b0;
-      busy <= 1'b1;
+      idle <= 1'b0;
     end else begin
       claim_held <= tile_claim;
-      busy <= tile_claim | claim_held | tile_beat | fetch_valid | column_valid | residual_valid;
+      idle <= ~(tile_claim | claim_held | tile_beat | fetch_valid | column_valid | residual_valid);
     end
   end
+
+  assign busy = ~idle;
 
   fbd_clock_gate u_lane_gate (
     .clk(clk),
