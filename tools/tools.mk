@@ -22,8 +22,10 @@ SIGNOFF = signoff
 
 # equivalence: gatesyn writes the RTL as a reference, eqcheck proves a netlist against it.
 # Scan shift is held off, the scan outputs are taken off both sides, and the synthesis stages guide the
-# search. eqcheck refuses a path through a link and inputs in its working folder, so it runs in the
-# real folder with its inputs one level below.
+# search. The control rule is off: a register that resets to 1 is a clear flop holding its complement,
+# as the kit's only flop with a set pin is a scan flop, and the rule finds no partner for its clear.
+# eqcheck refuses a path through a link and inputs in its working folder, so it runs in the real folder
+# with its inputs one level below.
 # $(1) netlist, $(2) work folder, $(3) synthesis folder
 define EQUIVALENCE
 rm -rf $(2) && mkdir -p $(2)/in
@@ -31,11 +33,11 @@ gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS)) -G NUM_LANES=$(NUM_LAN
     --findings $(2)/in/findings.txt -o $(2)/in/reference.v $(RTL_FILES)
 python3 tools/netlist_without_ports.py $(1) $(2)/in/netlist.v $(TOP) scan_out
 cp -r $(3)/stages $(2)/in/stages
-printf '%s\n' "input_paths: [[in/reference.v, in/reference.v.boxes], [in/netlist.v, in/reference.v.boxes]]" \
+printf '%s\n' "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
     "verilog_design1_top: $(TOP)" "verilog_design2_top: $(TOP)" \
-    "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SLOW_LIBS)))]" \
-    "mode: replace" "golden_x: free" "coarse_cells: true" "clock: [clk]" "constants: {scan_en: 0}" \
-    "hints: [in/stages]" "threads: $(THREADS)" "budget_wall_s: 3600" "report_json: report.json" \
+    "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+    "mode: replace" "golden_x: free" "control_rule: off" "coarse_cells: true" "clock: [clk]" "constants: {scan_en: 0}" \
+    "hints: ['in/stages']" "threads: $(THREADS)" "budget_wall_s: 3600" "report_json: report.json" \
     "log_file: eqcheck.log" > $(2)/job.yaml
 cd $$(realpath $(2)) && eqcheck --config job.yaml
 endef
