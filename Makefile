@@ -1,7 +1,7 @@
 include tools/tools.mk
 
 NUM_LANES ?= 3
-RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(shell cat rtl/files.f)
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml

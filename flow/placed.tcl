@@ -20,7 +20,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $reports/placed_setup.rpt
 report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack -format end \
     -digits 3 > $reports/placed_setup_ends.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/placed_hold.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 3 > $reports/placed_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.rpt
 report_design_area >> $reports/placed_summary.rpt
 puts [exec cat $reports/placed_summary.rpt]
