@@ -67,7 +67,7 @@ proc snake {units downward} {
         set across [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list [expr {$downward ? -$row : $row}] $across $unit]
     }
-    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }]
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 set units [lsort -integer -index 0 $units]
 set total [llength $units]
