@@ -1,0 +1,7 @@
+run,date,commit,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,cell area um2,cells,note
+synth-lanes2,2026-12-20,a460dd8,synthesis,0.02,,,,,489918,22481,NUM_LANES=2; 6985 registers; slack by the synthesis estimate of the layout
+synth-lanes3,2026-12-20,a460dd8,synthesis,0.14,,,,,591228,28901,NUM_LANES=3; 7944 registers; 82 clock gates
+place-l3-scan-across,2026-12-20,a460dd8,placement,0.126,0.000,-0.686,0.0998,,746324,35004,scan chains ordered across their strips with hops up to 1 mm; worst path u_axi_rd.walk_row_base add
+place-l3-capture-free,2026-12-20,a460dd8,placement,-0.256,-1.352,-0.705,,,747059,35095,trial: read capture flops left to the placer (up to 277 um from A_DOUT)
+place-l3-kit-limit,2026-12-20,a460dd8,placement,0.114,0.000,-0.654,0.0992,,748870,35388,trial: kit memory Liberty; a buffer behind each of 384 A_DOUT pins
+place-l3,2026-12-20,b3bf3a7,placement,1.328,0.000,-0.688,0.0998,,743991,34733,worst path A_DOUT to read capture flop; hold misses are memory data inputs before the tree
