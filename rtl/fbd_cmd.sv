@@ -81,10 +81,12 @@ module fbd_cmd (
   logic [7:0] head_length;
   logic [7:0] expected_length;
   logic       head_known;
+  logic       head_single;
   logic [3:0] head_final_slot;
 
   assign head_opcode = word_data[7:0];
   assign head_length = word_data[15:8];
+  assign head_single = head_opcode == OPCODE_FRAME;
 
   always_comb begin
     head_known = 1'b1;
@@ -196,13 +198,11 @@ module fbd_cmd (
         end
       end
       if (start_header) begin
-        if (!head_known || (head_length != expected_length)) begin
+        if (!head_known || (head_length != expected_length) || (head_single != word_last)) begin
           reject_header = 1'b1;
-        end else if (head_opcode == OPCODE_FRAME) begin
-          accept_frame = word_last && (cfg_tiles != 7'd0);
+        end else if (head_single) begin
+          accept_frame = cfg_tiles != 7'd0;
           reject_header = !accept_frame;
-        end else if (word_last) begin
-          reject_header = 1'b1;
         end else begin
           enter_body = 1'b1;
         end

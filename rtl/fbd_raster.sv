@@ -147,8 +147,8 @@ module fbd_raster #(
             bank_state_next[b] = BANK_DRAINING;
           end
         end
-        default: begin
-          if (issue_end) begin
+        BANK_DRAINING: begin
+          if (issue_end && (drain_bank == 1'(b))) begin
             bank_state_next[b] = BANK_FREE;
           end
         end
@@ -317,7 +317,7 @@ module fbd_raster #(
 
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert ($onehot0(select));
+        assert ((select & (select - 1'b1)) == '0);
         assert (!(write_any && read_bank[BANK]));
       end
     end
