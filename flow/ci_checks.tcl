@@ -102,6 +102,26 @@ foreach inst [$block getInsts] {
 }
 verdict supplies $problems
 
+# port buffers
+# Each port that switches meets a single buffer inside. The clock waits for its tree, an output that a
+# tie cell drives does not switch, and an input that nothing reads needs none.
+set problems {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} continue
+    if {$net eq "NULL"} {
+        lappend problems "[$bterm getName] is not connected"
+        continue
+    }
+    set cells [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+    if {[$bterm getIoType] eq "OUTPUT" && [llength $cells] == 1 && [string match sg13g2_tie* [lindex $cells 0]]} continue
+    if {[$bterm getIoType] eq "INPUT" && ![llength $cells]} continue
+    if {[llength $cells] != 1 || ![string match sg13g2_buf_* [lindex $cells 0]]} {
+        lappend problems "[$bterm getName] meets $cells"
+    }
+}
+verdict port_buffers $problems
+
 if {[llength $failures]} {
     puts "checks failed: $failures"
     exit 1

@@ -40,7 +40,7 @@ foreach macro [$block getInsts] {
                 lappend free [$core xMin]
             }
             set start [expr {max($x, [lindex $free $rank])}]
-            if {$start - $x < 2 * $width && $start + $width <= [$core xMax]} break
+            if {$start - $x < $width && $start + $width <= [$core xMax]} break
         }
         lset free $rank [expr {$start + $width}]
         if {$pins_down} {

@@ -2,6 +2,18 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 5_scan_stitch
 
+# port buffers
+# buffer_ports leaves out the inputs under case analysis, which get theirs by hand.
+buffer_ports
+set block [ord::get_db_block]
+foreach port {scan_en test_mode} {
+    set pin [[$block findBTerm $port] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell sg13g2_buf_1 \
+        -buffer_name ${port}_port -net_name ${port}_buffered \
+        -location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double([$pin yMin]) / $dbu - 10}]]
+}
+
 # design rules and legal rows
 # The repair also builds the buffer trees of scan_en and the reset.
 estimate_parasitics -placement
