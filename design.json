@@ -53,7 +53,7 @@
       "+test=crossing +seed=7",
       "+test=fullrate +seed=8",
       "+test=mixed +seed=9",
-      "+test=mixed +seed=10"
+      "+test=pulses +seed=10 +test_mode=1"
     ]
   },
   "spec": "doc/spec.rst",
