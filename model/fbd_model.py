@@ -1,5 +1,4 @@
-"""Bit-exact reference model of Pierrot-FBD: tile decoding, a frame encoder for tests,
-the command packet rules, and the writer of the test vectors in tests/cases."""
+"""Reference model of Pierrot-FBD and writer of the test vectors in tests/cases."""
 
 import argparse
 import random
@@ -328,8 +327,8 @@ def samples_to_data(samples):
 
 
 def decode_frame(config, memory, profiles, errors=frozenset(), pending_error=False):
-    """Output beats of a frame. memory maps a tile address to its word; errors holds the
-    addresses of tiles read with an error response."""
+    """Output beats of a frame. memory maps a tile address to its word, and errors holds the
+    addresses of tiles with an error response on either beat."""
     beats = []
     error = pending_error
     for row in range(config.rows):
