@@ -3,6 +3,7 @@ module fbd_axi_rd (
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         frame_start,
+  input  logic         frame_busy,
   input  logic [6:0]   cfg_tiles,
   input  logic [7:0]   cfg_luma_rows,
   input  logic [6:0]   cfg_chroma_rows,
@@ -139,12 +140,12 @@ module fbd_axi_rd (
     end
   end
 
-  // address channel, loaded while idle and held while valid
+  // address channel, loaded with each prepared burst and held while valid
   logic address_clk;
 
   fbd_clock_gate u_address_gate (
     .clk(clk),
-    .enable(!m_axi_arvalid | reset_hold),
+    .enable((burst_ready & !m_axi_arvalid) | reset_hold),
     .scan_en(scan_en),
     .gclk(address_clk)
   );
@@ -193,7 +194,7 @@ module fbd_axi_rd (
       m_axi_rready <= 1'b0;
     end else begin
       beat_valid <= m_axi_rvalid && m_axi_rready;
-      m_axi_rready <= beat_room;
+      m_axi_rready <= beat_room && frame_busy;
     end
   end
 

@@ -94,6 +94,7 @@ module pierrot_fbd #(
     .rst_n(rst_n_sync),
     .scan_en(scan_en),
     .frame_start(frame_start),
+    .frame_busy(frame_busy),
     .cfg_tiles(cfg_tiles),
     .cfg_luma_rows(cfg_luma_rows),
     .cfg_chroma_rows(cfg_chroma_rows),
