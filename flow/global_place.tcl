@@ -3,37 +3,24 @@ source [file dirname [info script]]/common.tcl
 load_stage 3_power_grid
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# read data capture flops
-# The read path leaves little over the macro's clock-to-output, so each flop that A_DOUT drives is put
-# under its pin, just outside the pin-edge halo, in the first row of the channel where it fits, and held
-# there through global placement.
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_orient [dict create]
 foreach row [$block getRows] {
     dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set core [$block getCoreArea]
-set held {}
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    set box [$macro getBBox]
-    set pins_down [expr {[$macro getOrient] eq "R0"}]
-    set captures {}
-    foreach iterm [$macro getITerms] {
-        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load getInst] ne $macro && [[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm SCD] ne "NULL"} {
-                lappend captures [list [[$iterm getBBox] xCenter] [$load getInst]]
-            }
-        }
-    }
+
+# Puts each flop under its x, in the first row from first_row on, stepping by step, where it fits without
+# moving sideways by more than its width, and holds it there.
+proc hold_in_rows {targets first_row step} {
+    global core site_width row_orient
     set free {}
-    foreach capture [lsort -integer -index 0 $captures] {
-        lassign $capture pin_x flop
+    set held {}
+    foreach target [lsort -integer -index 0 $targets] {
+        lassign $target target_x flop
         set width [[$flop getMaster] getWidth]
-        set x [expr {[$core xMin] + ($pin_x - $width / 2 - [$core xMin]) / $site_width * $site_width}]
+        set x [expr {[$core xMin] + ($target_x - $width / 2 - [$core xMin]) / $site_width * $site_width}]
         set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
         for {set rank 0} {1} {incr rank} {
             if {$rank == [llength $free]} {
@@ -43,22 +30,70 @@ foreach macro [$block getInsts] {
             if {$start - $x < $width && $start + $width <= [$core xMax]} break
         }
         lset free $rank [expr {$start + $width}]
-        if {$pins_down} {
-            set edge [expr {[$box yMin] - round($halo_pin_edge * $dbu)}]
-            set y [expr {[$core yMin] + ($edge - [$core yMin]) / $row_height * $row_height - ($rank + 1) * $row_height}]
-        } else {
-            set edge [expr {[$box yMax] + round($halo_pin_edge * $dbu)}]
-            set y [expr {[$core yMin] + ($edge - [$core yMin] + $row_height - 1) / $row_height * $row_height + $rank * $row_height}]
-        }
+        set y [expr {$first_row + $rank * $step}]
         $flop setOrient [dict get $row_orient $y]
         $flop setLocation $start $y
         $flop setPlacementStatus FIRM
         lappend held $flop
     }
+    return $held
+}
+
+proc row_below {y} { expr {$::core_y0 + ($y - $::core_y0) / $::row_height * $::row_height - $::row_height} }
+proc row_above {y} { expr {$::core_y0 + ($y - $::core_y0 + $::row_height - 1) / $::row_height * $::row_height} }
+set core_y0 [$core yMin]
+
+proc scan_flop_on {net pin} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq $pin && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+            lappend found [$iterm getInst]
+        }
+    }
+    return $found
+}
+
+# read data capture flops
+# The read path leaves little over the macro's clock-to-output, so each flop that A_DOUT drives goes under
+# its pin, just outside the pin-edge halo, in the channel.
+set held {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set targets {}
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach flop [scan_flop_on [$iterm getNet] D] {
+            lappend targets [list [[$iterm getBBox] xCenter] $flop]
+        }
+    }
+    set box [$macro getBBox]
+    set reach [expr {round($halo_pin_edge * $dbu)}]
+    if {[$macro getOrient] eq "R0"} {
+        lappend held {*}[hold_in_rows $targets [row_below [expr {[$box yMin] - $reach}]] -$row_height]
+    } else {
+        lappend held {*}[hold_in_rows $targets [row_above [expr {[$box yMax] + $reach}]] $row_height]
+    }
 }
 puts "global placement: [llength $held] capture flops held under their pins"
 
-global_placement -timing_driven -density $place_density
+# boundary flops
+# The flop that takes an input or drives an output of the south edge goes under its pin in the south band.
+set targets {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [[$bterm getBBox] yMin] != [[$block getDieArea] yMin]} continue
+    set pin [expr {[$bterm getIoType] eq "INPUT" ? "D" : "Q"}]
+    foreach flop [scan_flop_on $net $pin] {
+        if {$flop ni $held} {
+            lappend targets [list [[$bterm getBBox] xCenter] $flop]
+        }
+    }
+}
+set boundary [hold_in_rows $targets [$core yMin] $row_height]
+puts "global placement: [llength $boundary] boundary flops held under their pins"
+lappend held {*}$boundary
+
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 foreach flop $held {
     $flop setPlacementStatus PLACED
