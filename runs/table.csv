@@ -5,3 +5,5 @@ place-l3-scan-across,2026-12-20,a460dd8,placement,0.126,0.000,-0.686,0.0998,,746
 place-l3-capture-free,2026-12-20,a460dd8,placement,-0.256,-1.352,-0.705,,,747059,35095,trial: read capture flops left to the placer (up to 277 um from A_DOUT)
 place-l3-kit-limit,2026-12-20,a460dd8,placement,0.114,0.000,-0.654,0.0992,,748870,35388,trial: kit memory Liberty; a buffer behind each of 384 A_DOUT pins
 place-l3,2026-12-20,b3bf3a7,placement,1.328,0.000,-0.688,0.0998,,743991,34733,worst path A_DOUT to read capture flop; hold misses are memory data inputs before the tree
+place-l3-boundary-rebuffer,2026-12-20,d234391,placement,-0.767,-12.623,-0.632,,,,,boundary flops held in the south band; placement's own repairs chained 80 buffers on the reset net
+place-l3-boundary,2026-12-20,762dd1a,placement,1.019,0.000,-0.650,0.0994,,756233,35018,boundary flops held; placement leaves the netlist and design-rule repair builds the trees; worst path m_pix_tready to the output data enables
