@@ -32,8 +32,10 @@ set south_band 150.0
 set halo_pin_edge 10.0
 set halo_other_edges 40.0
 set macro_blocked_layers {Metal1 Metal2 Metal3 Metal4}
-# farthest a read data capture flop may sit from its A_DOUT pin, centre to centre, in um
+# farthest a read data capture flop may sit from its A_DOUT pin, and a boundary flop from its port's pin,
+# centre to centre, in um
 set capture_reach 60.0
+set boundary_reach 60.0
 set south_pin_layer Metal2
 set north_pin_layer Metal2
 set north_pin_pitch 4.8

@@ -188,6 +188,38 @@ foreach inst $macros {
 puts [format "capture flops: farthest %.1f um from its pin" $farthest]
 verdict capture_flops $problems
 
+# boundary flops beside their pins
+# The flop straight behind each south-edge input, or straight before each output, lies near its pin.
+set problems {}
+set farthest 0.0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [[$bterm getBBox] yMin] != [$die yMin]} continue
+    set wanted [expr {[$bterm getIoType] eq "INPUT" ? "D" : "Q"}]
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set other [[$iterm getInst] findITerm [expr {$wanted eq "D" ? "X" : "A"}]]
+            lappend nets [$other getNet]
+        }
+    }
+    set pin [$bterm getBBox]
+    foreach side $nets {
+        foreach iterm [$side getITerms] {
+            set flop [$iterm getInst]
+            if {[$flop findITerm SCD] eq "NULL" || [[$iterm getMTerm] getName] ne $wanted} continue
+            set box [$flop getBBox]
+            set distance [um [expr {abs([$box xCenter] - [$pin xCenter]) + abs([$box yCenter] - [$pin yCenter])}]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $boundary_reach} {
+                lappend problems [format "%s sits %.1f um from %s" [$flop getName] $distance [$bterm getName]]
+            }
+        }
+    }
+}
+puts [format "boundary flops: farthest %.1f um from its pin" $farthest]
+verdict boundary_flops $problems
+
 # pin sides and order
 proc ports_in_order {groups} {
     set ordered {}
