@@ -53,6 +53,16 @@ module fbd_axi_rd (
     end
   end
 
+  // unit clock for the walker and the credits
+  logic unit_clk;
+
+  fbd_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(frame_busy | reset_hold),
+    .scan_en(scan_en),
+    .gclk(unit_clk)
+  );
+
   // tile-row walker
   logic        walk_active;
   logic        walk_chroma;
@@ -73,7 +83,6 @@ module fbd_axi_rd (
   assign issue = burst_ready && !m_axi_arvalid && (credits >= 8'(burst_tiles));
   assign row_end = walk_tiles_left == 7'(burst_tiles);
   assign plane_end = walk_rows_left == 8'd1;
-  assign next_row_base = walk_row_base + cfg_pitch;
 
   // burst length: up to 8 tiles, within the row and the 4 KB page
   assign tiles_to_page = 8'd128 - 8'(walk_address[11:5]);
@@ -88,7 +97,7 @@ module fbd_axi_rd (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_chroma <= 1'b0;
@@ -131,8 +140,18 @@ module fbd_axi_rd (
     end
   end
 
+  // next row base, one cycle behind the row base; no issue follows a row change
+  // sooner than two cycles later
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_row_base <= '0;
+    end else begin
+      next_row_base <= walk_row_base + cfg_pitch;
+    end
+  end
+
   // slot credits
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= SLOTS;
     end else begin
