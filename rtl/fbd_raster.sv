@@ -387,7 +387,8 @@ module fbd_raster #(
       .gclk(capture_clk)
     );
 
-    // read data goes from the macro outputs into these flops with no logic
+    // read data goes straight from the macro outputs into these flops: the
+    // 512x64 read leaves no time in the cycle for logic
     always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
         data <= '0;

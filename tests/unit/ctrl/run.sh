@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Unit benches of the parser and the top: each run in the simulator and in Verilator.
-# Usage: tests/unit/ctrl/run.sh [poppy|verilator|all]
+# usage: tests/unit/ctrl/run.sh [poppy|verilator|all]
 set -u
 cd "$(dirname "$0")/../../.."
 
