@@ -24,3 +24,7 @@ At three lanes the floorplan derives a core of 2,379.84 x 1,190.70 um at 54%:
 close to the planned 2,340 x 1,170 um, and it leaves 220 um between raster
 bank 0 and the tile buffer. Three lanes fit the planned floorplan, and only
 they reach the throughput goal, so the flow runs at three.
+
+The same trial on the RTL of commit bff4ac9 gave 23,203 cells (494,946 um2)
+at two lanes and 28,858 cells (591,066 um2) at three, with 7,017 and 7,976
+registers; the difference of 96,120 um2 leaves the choice as it was.

@@ -7,3 +7,6 @@ place-l3-kit-limit,2026-12-20,a460dd8,placement,0.114,0.000,-0.654,0.0992,,74887
 place-l3,2026-12-20,b3bf3a7,placement,1.328,0.000,-0.688,0.0998,,743991,34733,worst path A_DOUT to read capture flop; hold misses are memory data inputs before the tree
 place-l3-boundary-rebuffer,2026-12-20,d234391,placement,-0.767,-12.623,-0.632,,,,,boundary flops held in the south band; placement's own repairs chained 80 buffers on the reset net
 place-l3-boundary,2026-12-20,762dd1a,placement,1.019,0.000,-0.650,0.0994,,756233,35018,boundary flops held; placement leaves the netlist and design-rule repair builds the trees; worst path m_pix_tready to the output data enables
+synth-lanes2,2026-12-20,160af15,synthesis,0.03,,,,,494946,23203,NUM_LANES=2 on the RTL of bff4ac9; 7017 registers
+synth-lanes3,2026-12-20,160af15,synthesis,0.02,,,,,591066,28858,NUM_LANES=3 on the RTL of bff4ac9; 7976 registers
+place-l3,2026-12-20,160af15,placement,0.743,0.000,-0.655,0.0992,,757733,35037,7% placement allowance; utilization 54.08%; worst path m_pix_tready to the m_pix_tdata enables; placed netlist proved equal to the RTL
