@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/pierrot_fbd.v"
-def = "build/place/pierrot_fbd.def"
+def = "build/flow/6_placed.def"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -29,3 +29,52 @@ reason = "scan flops are swapped in and stitched into eight chains after the fir
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous reset, asserted at once and released through the two-flop synchronizer"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "m_pix_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "s_cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["*u_sram/A_DOUT*"]
+reason = "the kit's memory Liberty states the read data capacitance limit as 6.4e-14 in a file whose unit is the picofarad, which no wire meets; the SDC holds these pins to 0.064 pF, the end of their delay tables"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "m_axi_rresp[0]"]
+reason = "the block counts beats itself and treats EXOKAY as OKAY, as the interface description states"
