@@ -113,3 +113,16 @@ eqcheck: $(PLACED).v
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KEYS) $(EQ_DIR)
+
+# continuous integration
+# The model tests, the bench with its mutants, and the flow through placement with the checks that hold
+# the placed design to its constraints, floorplan and scan targets.
+FUNCTION_OUT := $(BUILD)/signoff/function
+.PHONY: ci model-test function
+ci: model-test function flow-ci check-floorplan check-bad-inputs eqcheck early
+
+model-test:
+	python3 -m pytest -q tests/model
+
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FUNCTION_OUT)
