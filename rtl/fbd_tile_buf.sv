@@ -145,23 +145,23 @@ module fbd_tile_buf #(
   logic [6:0] hand_x;
   logic [8:0] hand_row;
   logic [8:0] last_row;
-  logic [1:0] bank_hold;
   logic [7:0] ready_tiles;
   logic [6:0] read_slot;
   logic       second_read;
   logic       hand_bank;
   logic       row_start;
   logic       row_done;
-  logic       bank_ok;
   logic       claim_now;
   logic       tile_written;
 
   assign hand_bank = hand_row[0];
   assign row_start = hand_x == 7'd0;
   assign row_done = hand_x == cfg_tiles - 7'd1;
-  assign bank_ok = bank_free[hand_bank] & !bank_hold[hand_bank];
-  assign claim_now = (|turn) && hand_active && (ready_tiles != 8'd0) && (!row_start || bank_ok);
   assign tile_written = pop & write_address[0];
+
+  // bank_free falls the cycle after row_open, and the bank's next row comes up
+  // two hand-outs later at the earliest, so the filling bank needs no hold here
+  assign claim_now = (|turn) && hand_active && (ready_tiles != 8'd0) && (!row_start || bank_free[hand_bank]);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,26 +169,20 @@ module fbd_tile_buf #(
       hand_x <= '0;
       hand_row <= '0;
       last_row <= '0;
-      bank_hold <= '0;
     end else if (frame_start) begin
       hand_active <= 1'b1;
       hand_x <= '0;
       hand_row <= '0;
       last_row <= 9'(cfg_luma_rows) + 9'(cfg_chroma_rows) - 9'd1;
-      bank_hold <= '0;
     end else if (claim_now) begin
       if (row_done) begin
         hand_x <= '0;
         hand_row <= hand_row + 9'd1;
-        bank_hold[hand_bank] <= 1'b0;
         if (hand_row == last_row) begin
           hand_active <= 1'b0;
         end
       end else begin
         hand_x <= hand_x + 7'd1;
-        if (row_start) begin
-          bank_hold[hand_bank] <= 1'b1;
-        end
       end
     end
   end
