@@ -66,8 +66,8 @@ module fbd_axi_rd (
   // tile-row walker
   logic        walk_active;
   logic        walk_chroma;
-  logic [31:0] walk_address;
-  logic [31:0] walk_row_base;
+  logic [31:5] walk_address;
+  logic [31:5] walk_row_base;
   logic [6:0]  walk_tiles_left;
   logic [7:0]  walk_rows_left;
   logic        burst_ready;
@@ -76,7 +76,7 @@ module fbd_axi_rd (
   logic        issue;
   logic        row_end;
   logic        plane_end;
-  logic [31:0] next_row_base;
+  logic [31:5] next_row_base;
   logic [7:0]  tiles_to_page;
   logic [6:0]  tiles_limit;
 
@@ -110,15 +110,15 @@ module fbd_axi_rd (
     end else if (frame_start) begin
       walk_active <= 1'b1;
       walk_chroma <= 1'b0;
-      walk_address <= cfg_luma_base;
-      walk_row_base <= cfg_luma_base;
+      walk_address <= cfg_luma_base[31:5];
+      walk_row_base <= cfg_luma_base[31:5];
       walk_tiles_left <= cfg_tiles;
       walk_rows_left <= cfg_luma_rows;
       burst_ready <= 1'b0;
     end else if (issue) begin
       burst_ready <= 1'b0;
       if (!row_end) begin
-        walk_address <= walk_address + {23'd0, burst_tiles, 5'd0};
+        walk_address <= walk_address + 27'(burst_tiles);
         walk_tiles_left <= walk_tiles_left - 7'(burst_tiles);
       end else if (!plane_end) begin
         walk_address <= next_row_base;
@@ -127,8 +127,8 @@ module fbd_axi_rd (
         walk_rows_left <= walk_rows_left - 8'd1;
       end else if (!walk_chroma) begin
         walk_chroma <= 1'b1;
-        walk_address <= cfg_chroma_base;
-        walk_row_base <= cfg_chroma_base;
+        walk_address <= cfg_chroma_base[31:5];
+        walk_row_base <= cfg_chroma_base[31:5];
         walk_tiles_left <= cfg_tiles;
         walk_rows_left <= {1'b0, cfg_chroma_rows};
       end else begin
@@ -146,7 +146,7 @@ module fbd_axi_rd (
     if (!rst_n) begin
       next_row_base <= '0;
     end else begin
-      next_row_base <= walk_row_base + cfg_pitch;
+      next_row_base <= walk_row_base + cfg_pitch[31:5];
     end
   end
 
@@ -169,15 +169,22 @@ module fbd_axi_rd (
     .gclk(address_clk)
   );
 
+  // a burst is whole tiles: address bits 4:0 are zero and arlen is odd
+  logic [31:5] address_upper;
+  logic [2:0]  last_tile;
+
   always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
-      m_axi_araddr <= '0;
-      m_axi_arlen <= '0;
+      address_upper <= '0;
+      last_tile <= '0;
     end else begin
-      m_axi_araddr <= walk_address;
-      m_axi_arlen <= {3'd0, burst_tiles, 1'b0} - 8'd1;
+      address_upper <= walk_address;
+      last_tile <= 3'(burst_tiles - 4'd1);
     end
   end
+
+  assign m_axi_araddr = {address_upper, 5'd0};
+  assign m_axi_arlen = {4'd0, last_tile, 1'b1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

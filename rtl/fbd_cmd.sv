@@ -374,17 +374,26 @@ module fbd_cmd (
     end
   end
 
+  // bases and pitch are whole tiles, bits 4:0 zero
+  logic [31:5] luma_base_upper;
+  logic [31:5] chroma_base_upper;
+  logic [31:5] pitch_upper;
+
   always_ff @(posedge bases_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_luma_base <= '0;
-      cfg_chroma_base <= '0;
-      cfg_pitch <= '0;
+      luma_base_upper <= '0;
+      chroma_base_upper <= '0;
+      pitch_upper <= '0;
     end else begin
-      cfg_luma_base <= stage_word[1];
-      cfg_chroma_base <= stage_word[2];
-      cfg_pitch <= stage_word[3];
+      luma_base_upper <= stage_word[1][31:5];
+      chroma_base_upper <= stage_word[2][31:5];
+      pitch_upper <= stage_word[3][31:5];
     end
   end
+
+  assign cfg_luma_base = {luma_base_upper, 5'd0};
+  assign cfg_chroma_base = {chroma_base_upper, 5'd0};
+  assign cfg_pitch = {pitch_upper, 5'd0};
 
   // profile table, one gate a profile
   logic [PROFILE_BITS-1:0] stage_profile;

@@ -229,8 +229,9 @@ module fbd_tile_buf #(
   // claim pipeline and tags
   logic [NUM_LANES-1:0] claim_second;
   logic [NUM_LANES-1:0] claim_third;
-  logic [10:0]          tag_first;
-  logic [10:0]          tag_second;
+  logic [9:0]           tag_first;
+  logic [9:0]           tag_second;
+  logic [9:0]           tag_held;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,7 +242,7 @@ module fbd_tile_buf #(
       slot_release <= 1'b0;
       tag_first <= '0;
       tag_second <= '0;
-      tile_tag <= '0;
+      tag_held <= '0;
     end else begin
       tile_claim <= turn & {NUM_LANES{claim_now}};
       claim_second <= tile_claim;
@@ -249,14 +250,16 @@ module fbd_tile_buf #(
       tile_beat <= claim_second | claim_third;
       slot_release <= |claim_second;
       if (claim_now) begin
-        tag_first <= {1'b0, hand_x, row_done, hand_bank, slot_error[read_slot]};
+        tag_first <= {hand_x, row_done, hand_bank, slot_error[read_slot]};
       end
       tag_second <= tag_first;
       if (|claim_second) begin
-        tile_tag <= tag_second;
+        tag_held <= tag_second;
       end
     end
   end
+
+  assign tile_tag = {1'b0, tag_held};
 
   // macro pins
   logic         pin_men;
