@@ -42,3 +42,11 @@ printf '%s\n' "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" " 
 cd $$(realpath $(2)) && eqcheck --config job.yaml
 endef
 comma := ,
+
+# measurements beside sign-off
+# simulation of netlists and harnesses: poppy in four states, the kit's cell models without their
+# timing, the memories' functional models
+SIMULATION = poppy sim -nospecify +define+FUNCTIONAL --timescale 1ns/1ps --threads 4
+# netlist queries: OpenSTA; power and layout queries: OpenROAD, which reads the layout as DEF
+NETLIST_QUERY = sta -no_splash -exit
+LAYOUT_QUERY = openroad -no_init -exit
