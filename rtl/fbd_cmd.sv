@@ -290,12 +290,12 @@ module fbd_cmd (
   end
 
   // staging of body words
-  logic [31:0] stage_word [1:3];
+  logic [31:4] stage_word [1:3];
   logic [4*ENTRY_BITS-1:0] stage_entries [1:4];
 
   for (genvar i = 1; i <= 3; i++) begin : g_stage_word
     logic stage_clk;
-    logic [31:0] data;
+    logic [31:4] data;
 
     fbd_clock_gate u_gate (
       .clk(clk),
@@ -308,7 +308,7 @@ module fbd_cmd (
       if (!rst_n) begin
         data <= '0;
       end else begin
-        data <= word_data;
+        data <= word_data[31:4];
       end
     end
 

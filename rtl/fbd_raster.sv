@@ -64,8 +64,6 @@ module fbd_raster #(
   // line bases, set at frame start
   logic       base_clk;
   logic [8:0] line_base [4];
-  logic [8:0] base_one;
-  logic [8:0] base_two;
   logic [8:0] base_three;
   logic [8:0] read_end;
   logic [6:0] last_x;
@@ -79,14 +77,10 @@ module fbd_raster #(
 
   always_ff @(posedge base_clk or negedge rst_n) begin
     if (!rst_n) begin
-      base_one <= '0;
-      base_two <= '0;
       base_three <= '0;
       read_end <= '0;
       last_x <= '0;
     end else begin
-      base_one <= 9'(cfg_tiles);
-      base_two <= {1'b0, cfg_tiles, 1'b0};
       base_three <= {1'b0, cfg_tiles, 1'b0} + 9'(cfg_tiles);
       read_end <= {cfg_tiles, 2'b00} - 9'd1;
       last_x <= cfg_tiles - 7'd1;
@@ -95,8 +89,8 @@ module fbd_raster #(
 
   always_comb begin
     line_base[0] = '0;
-    line_base[1] = base_one;
-    line_base[2] = base_two;
+    line_base[1] = 9'(cfg_tiles);
+    line_base[2] = {1'b0, cfg_tiles, 1'b0};
     line_base[3] = base_three;
   end
 
