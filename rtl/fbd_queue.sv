@@ -1,7 +1,7 @@
 module fbd_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  parameter int COUNT_BITS = $clog2(DEPTH + 1)
+  parameter int COUNT_BITS = 3
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

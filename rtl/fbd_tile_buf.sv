@@ -29,7 +29,7 @@ module fbd_tile_buf #(
 );
 
   localparam int QUEUE_DEPTH = 4;
-  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+  localparam int COUNT_BITS = 3;
 
   function automatic logic [3:0] slot_start(int lane);
     if (NUM_LANES == 2) begin
@@ -101,7 +101,8 @@ module fbd_tile_buf #(
 
   fbd_queue #(
     .WIDTH(129),
-    .DEPTH(QUEUE_DEPTH)
+    .DEPTH(QUEUE_DEPTH),
+    .COUNT_BITS(COUNT_BITS)
   ) u_queue (
     .clk(unit_clk),
     .rst_n(rst_n),
