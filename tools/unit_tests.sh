@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# usage: tests/unit/ctrl/run.sh [poppy|verilator|all]
+# usage: tools/unit_tests.sh [poppy|verilator|all]
 set -u
-cd "$(dirname "$0")/../../.."
+cd "$(dirname "$0")/.."
 
 engine=${1:-all}
-work=build/ctrl/unit
+work=build/unit
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 memories=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$work"
@@ -45,7 +45,14 @@ check() {
   fi
 }
 
+lane_files=(rtl/fbd_lane.sv rtl/fbd_recon.sv rtl/fbd_hadamard4.sv rtl/fbd_clock_gate.sv)
+
 if [[ $engine == poppy || $engine == all ]]; then
+  for seed in 1 2; do
+    poppy sim "${lane_files[@]}" -f "$work/models.f" tests/unit/lane/fbd_lane_tb.sv --top fbd_lane_tb \
+      --seed $seed +seed=$seed > "$work/poppy_lane_$seed.log" 2>&1
+    check "poppy lane, seed $seed" "LANE PASS" "$work/poppy_lane_$seed.log"
+  done
   poppy sim rtl/fbd_clock_gate.sv rtl/fbd_cmd.sv -f "$work/models.f" tests/unit/ctrl/tb_cmd.sv \
     --top tb_cmd --seed 1 > "$work/poppy_cmd.log" 2>&1
   check "poppy cmd" "CMD PASS" "$work/poppy_cmd.log"
@@ -64,6 +71,12 @@ fi
 
 if [[ $engine == verilator || $engine == all ]]; then
   options=(--binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4)
+  verilator "${options[@]}" --top-module fbd_lane_tb "${lane_files[@]}" -f "$work/models.f" \
+    tests/unit/lane/fbd_lane_tb.sv --Mdir "$work/vl_lane" -o sim > "$work/vl_lane.log" 2>&1
+  for seed in 1 2; do
+    "$work/vl_lane/sim" +seed=$seed > "$work/verilator_lane_$seed.log" 2>&1
+    check "verilator lane, seed $seed" "LANE PASS" "$work/verilator_lane_$seed.log"
+  done
   verilator "${options[@]}" --top-module tb_cmd rtl/fbd_clock_gate.sv rtl/fbd_cmd.sv -f "$work/models.f" \
     tests/unit/ctrl/tb_cmd.sv --Mdir "$work/vl_cmd" -o sim > "$work/vl_cmd.log" 2>&1
   "$work/vl_cmd/sim" > "$work/verilator_cmd.log" 2>&1
