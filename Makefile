@@ -118,11 +118,16 @@ clean:
 # The model tests, the bench with its mutants, and the flow through placement with the checks that hold
 # the placed design to its constraints, floorplan and scan targets.
 FUNCTION_OUT := $(BUILD)/signoff/function
-.PHONY: ci model-test function
-ci: model-test function flow-ci check-floorplan check-bad-inputs eqcheck early
+UNIT_TESTS = bash tools/unit_tests.sh all
+.PHONY: ci model-test unit function
+ci: model-test unit function flow-ci check-floorplan check-bad-inputs eqcheck early
 
 model-test:
 	python3 -m pytest -q tests/model
+
+# unit benches of the lane, the parser and the top, in both simulators
+unit:
+	$(UNIT_TESTS)
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FUNCTION_OUT)
