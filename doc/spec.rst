@@ -407,13 +407,18 @@ A packet is rejected when its opcode is unknown, its length field is not the
 opcode's length, ``s_cmd_tlast`` arrives before the last word or is missing
 on it, a word with ``s_cmd_tuser`` arrives inside it, or its payload fails a
 check. A rejected packet changes no configuration and raises
-``packet_error``. After a rejection and after reset, the parser drops words
-until a word with ``s_cmd_tuser`` arrives, and that word starts a new packet.
-An accepted packet takes effect as a whole after its last word.
+``packet_error`` once. After a rejection and after reset, the parser drops
+words until a word with ``s_cmd_tuser`` arrives, and that word starts a new
+packet. A word with ``s_cmd_tuser`` inside a packet both rejects the open
+packet and starts the next one, so a bad word of that kind raises
+``packet_error`` twice. A word without ``s_cmd_tuser`` while no packet is open
+is dropped without an error. An accepted packet takes effect as a whole after
+its last word.
 
 The parser takes no word while a frame is in progress, from the accepted
-``FRAME`` packet until that frame's last beat has left, and it may hold
-``s_cmd_tready`` low for a few cycles after any packet. Configuration and
+``FRAME`` packet until the cycle after that frame's last beat has left. It
+holds ``s_cmd_tready`` low for at least one cycle after every word with
+``s_cmd_tlast``. Configuration and
 profiles therefore never change under a frame.
 
 Reset
