@@ -410,8 +410,8 @@ check. A rejected packet changes no configuration and raises
 ``packet_error`` once. After a rejection and after reset, the parser drops
 words until a word with ``s_cmd_tuser`` arrives, and that word starts a new
 packet. A word with ``s_cmd_tuser`` inside a packet both rejects the open
-packet and starts the next one, so a bad word of that kind raises
-``packet_error`` twice. A word without ``s_cmd_tuser`` while no packet is open
+packet and starts the next one. If that word is itself a bad header,
+``packet_error`` is raised twice. A word without ``s_cmd_tuser`` while no packet is open
 is dropped without an error. An accepted packet takes effect as a whole after
 its last word.
 
