@@ -1,0 +1,127 @@
+Pierrot-FBD verification
+========================
+
+The design is checked against a reference model written from the
+specification before the RTL. The model, ``model/fbd_model.py``, decodes tiles
+bit-exactly, encodes 8-bit frames into tiles and applies the parser's rules.
+It writes the vector files in ``tests/cases``, and ``tests/model`` holds its
+own tests of hand-worked cases, every reject reason and the encode and decode
+round trip.
+
+Top-level testbench
+-------------------
+
+The self-checking testbench ``pierrot_fbd_tb`` was written from the
+specification alone. It holds its own SystemVerilog decoder, which every run
+first checks against the model's vectors, an AXI4 read slave with latency,
+jitter, pauses, a rate limit and error injection, a command driver and an
+output checker. Every output beat is compared on ``tdata``, ``tlast``,
+``tuser`` and ``tdest``. Every run also checks the read addresses (tile order,
+no burst past a row end or across 4 KB, fixed attributes), the AXI stability
+rules, the handshake outputs in and after reset, that no command word is taken
+during a frame, that no beat arrives while no read is outstanding, and that
+nothing moves in the idle cycles after the last frame. The runs are those of
+the design description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - run
+     - content
+     - review finding
+   * - ``test=workload``
+     - frame 1920 x 16, memory latency about 400 cycles, output always ready,
+       prints the throughput figure and fails below 12,000
+     - DR-1, DR-2, DR-3
+   * - ``test=idle``
+     - clock and reset only, nothing may move
+     - DR-9
+   * - ``test=quarter``
+     - frame 1920 x 16 at a quarter of the peak tile rate, for power
+     -
+   * - ``test=reset``
+     - reset in mid-burst, mid-output and mid-packet, a word offered in the
+       first cycle after reset, frames checked after each
+     - DR-5, DR-8
+   * - ``test=pressure``
+     - random output back-pressure with long stalls, memory pauses that
+       starve the tile buffer
+     - DR-6
+   * - ``test=packets``
+     - every reject reason during and between frames, the rules of
+       ``m_pix_tuser[2]``, frames back to back
+     - DR-7
+   * - ``test=errors``
+     - error responses on single beats and whole frames, with a bad packet
+     -
+   * - ``test=narrow``
+     - frames 16, 32 and 48 wide, the model's encoded frame, 1920 wide
+     - DR-2
+   * - ``test=crossing``
+     - bases and pitch that put 4 KB boundaries inside bursts
+     - DR-1
+   * - ``test=fullrate``
+     - memory that returns a beat every cycle
+     - DR-1
+   * - ``test=mixed``
+     - all of the above drawn at random, resets included
+     -
+   * - ``test=pulses``
+     - reset pulses shorter than a clock period and resets during decoding,
+       with the reset synchronizer bypassed
+     - DR-8
+
+The workload gives 12,521 samples per 1,000 cycles, against the ideal 12,522
+of the specification's Throughput section (``make function``, commit 3f34c6b).
+
+Each check of the testbench was seen to fail on a bad input: a flipped data
+bit, a forced ``tuser[2]``, a forced OKAY response, a forced ``s_cmd_tuser``,
+a missing reset, a 600-cycle output stall (figure 11,119), a wrong rounding in
+the bench's decoder, a memory that keeps reads over a reset, and a narrowed
+4 KB check. A 200-cycle output stall lowers the figure only to 12,307, so the
+rate floor does not catch short stalls.
+
+Unit benches
+------------
+
+``tests/unit/lane`` checks one lane against its own model on random tiles
+and profiles, error tiles, back-to-back tiles, gaps and resets in flight, and
+checks the write timing in every cycle. ``tests/unit/ctrl`` checks the parser
+on every reject reason and the top on small frames, the 1920-wide workload at
+two and three lanes, back-pressure, an error tile and a reset in a frame.
+``make unit`` runs both in both simulators.
+
+Coverage and mutants
+--------------------
+
+The testbench covers 732 of 732 RTL lines and 241 of 241 branches (sign-off
+coverage check). The sign-off mutant check catches 27 of 30 mutants over all
+modules and 17 of 20 in control logic (``make function``, commit 3f34c6b), above
+its bars of 85% and 70%. Six
+mutants survive, and no test was found that reaches them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no test catches it
+   * - ``u_tile_buf.claim_third`` never reset
+     - the stale value is overwritten before any hand-out uses it
+   * - ``u_lane[1].entry_valid`` never reset
+     - the next stage is reset and ignores it
+   * - ``u_lane[1].u_recon.directions`` never reset
+     - overwritten by the next tile's header before use
+   * - ``u_lane[0].claim_held`` never reset
+     - it feeds only the lane's clock gate enable, so it changes power, not
+       data
+   * - ``u_tile_buf.hand_active`` reset value inverted
+     - no tile can be ready after a frame's last hand-out, so the value is
+       never read
+   * - ``test_mode`` select inverted in ``fbd_reset_sync``
+     - it moves the reset release by two cycles, which the specification
+       does not fix
+
+Thirty seeds of the ``test=pulses`` run were tried against each never-reset
+mutant and caught none.
