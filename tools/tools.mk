@@ -17,6 +17,9 @@ LAYOUT = laypnr -exit
 # pictures: OpenROAD's viewer without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
+# GDS merge: KLayout's Python module
+GDS_MERGE = $(PYTHON_EXE)
+
 # sign-off
 SIGNOFF = signoff
 
