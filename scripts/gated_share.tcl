@@ -113,6 +113,7 @@ if {[dict size $strays]} {
     lappend problems "[llength [concat {*}[dict values $strays]]] flops not clocked from clk"
 }
 if {[llength $problems]} {
-    fail [join $problems ", "]
+    fail "[join $problems {, }]; $netlist"
 }
-puts [format "PASS gated_share: %.1f%% of flops behind clock gates, limit %.0f%%" [expr {100 * $share}] [expr {100 * $limit}]]
+puts [format "PASS gated_share: %.1f%% of flops behind clock gates, limit %.0f%%; %s" [expr {100 * $share}] \
+    [expr {100 * $limit}] $netlist]

@@ -50,6 +50,9 @@ module scan_shift;
   task automatic run();
     int failed = 0;
     int checked = 0;
+    string label = "the design";
+
+    void'($value$plusargs("design=%s", label));
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (!$value$plusargs($sformatf("length%0d=%%d", chain), length[chain]) || length[chain] < 1) begin
@@ -102,11 +105,11 @@ module scan_shift;
     end
 
     if (failed) begin
-      $display("FAIL scan_shift: %0d of %0d chains do not shift the pattern through", failed, CHAINS);
+      $display("FAIL scan_shift: %0d of %0d chains do not shift the pattern through, %s", failed, CHAINS, label);
       $error("scan shift");
     end else
-      $display("PASS scan_shift: %0d chains, %0d flops, %0d bits compared, %0d shifts at %0.0f ns", CHAINS, flops,
-               checked, shifts, PERIOD_NS);
+      $display("PASS scan_shift: %0d chains, %0d flops, %0d bits compared, %0d shifts at %0.0f ns, %s", CHAINS, flops,
+               checked, shifts, PERIOD_NS, label);
     $finish;
   endtask
 
