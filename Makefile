@@ -131,3 +131,5 @@ unit:
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FUNCTION_OUT)
+
+include scripts/measure.mk

@@ -1,0 +1,126 @@
+# measurements beside sign-off: clock gating, scan shift, X after reset, IR feed points, power ratios
+
+# inputs
+# The placed stage stands in until the final one exists. Set MEASURE_STAGE to the final stage, and
+# MEASURE_SPEF to its SPEF, and every measurement follows. No layout file is a prerequisite, so that a
+# measurement never starts the flow; a missing one fails the measurement.
+MEASURE_STAGE ?= $(FLOW_DIR)/6_placed
+MEASURE_NETLIST ?= $(MEASURE_STAGE).v
+MEASURE_DEF ?= $(MEASURE_STAGE).def
+MEASURE_SPEF ?=
+MEASURE_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+MEASURE_DIR ?= $(BUILD)/measure
+MEASURE_LOGS ?= $(MEASURE_DIR)/logs
+POWER_SOURCES ?= signoff/power_sources.toml
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(addprefix $(KIT_REF)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+KIT_LEFS := $(addprefix $(KIT_VIEWS)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+    RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+TYPICAL_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.lib,$(MEMORY_LIBS))
+BENCH_FILES := tb/fbd_tb_pkg.sv tb/fbd_axi_memory.sv tb/pierrot_fbd_tb.sv
+MEASURE_CHECKS := gated-share scan-shift xprop ir-sources power-ratio
+
+.PHONY: measure measure-bad-inputs $(MEASURE_CHECKS)
+
+# $(1) check, $(2) files it reads
+define need
+for file in $(2); do [ -r $$file ] || { echo "FAIL $(1): cannot read $$file"; exit 1; }; done
+endef
+
+# The tool's status is taken first. A check passes on its own PASS line and a clean exit only.
+# $(1) check, $(2) log
+TOOL_BANNER := ^(\[INFO |OpenROAD [0-9]|Features included|This program is licensed|Components of this program)
+define verdict
+status=$$?; grep -v -E '$(TOOL_BANNER)' $(2); \
+    grep -q -E "^(PASS|FAIL) $(1):" $(2) || echo "FAIL $(1): no verdict, see $(2)"; \
+    [ $$status -eq 0 ] && grep -q "^PASS $(1):" $(2)
+endef
+
+# clock gates
+gated-share: $(TYPICAL_LIBS)
+	@mkdir -p $(MEASURE_LOGS)
+	@MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_TOP=$(TOP) MEASURE_LIBS="$(TYPICAL_LIBS)" \
+	    $(NETLIST_QUERY) scripts/gated_share.tcl > $(MEASURE_LOGS)/gated_share.log 2>&1; \
+	    $(call verdict,gated_share,$(MEASURE_LOGS)/gated_share.log)
+
+# scan shift through every chain, at the lengths that stitching recorded
+scan-shift:
+	@$(call need,scan_shift,$(MEASURE_NETLIST) $(MEASURE_CHAINS))
+	@mkdir -p $(MEASURE_LOGS)
+	@lengths=$$(awk 'NF != 2 || $$1 !~ /^[0-9]+$$/ { print "unparsed"; exit } { n[$$1]++ } \
+	        END { for (c in n) printf "+length%d=%d ", c, n[c] }' $(MEASURE_CHAINS)); \
+	    case "$$lengths" in *unparsed*|"") echo "FAIL scan_shift: cannot read the chains of $(MEASURE_CHAINS)"; exit 1;; esac; \
+	    $(SIMULATION) $(KIT_MODELS) $(MEASURE_NETLIST) scripts/scan_shift.sv --top scan_shift $$lengths \
+	        +design=$(MEASURE_NETLIST) \
+	        > $(MEASURE_LOGS)/scan_shift.log 2>&1; \
+	    $(call verdict,scan_shift,$(MEASURE_LOGS)/scan_shift.log)
+
+# outputs after reset, from an unknown state, on the netlist and on the RTL
+xprop:
+	@$(call need,xprop,$(MEASURE_NETLIST) $(RTL_FILES))
+	@mkdir -p $(MEASURE_LOGS)
+	@$(SIMULATION) $(KIT_MODELS) $(MEASURE_NETLIST) scripts/xprop.sv --top xprop +design=$(MEASURE_NETLIST) \
+	    > $(MEASURE_LOGS)/xprop_netlist.log 2>&1; \
+	    $(call verdict,xprop,$(MEASURE_LOGS)/xprop_netlist.log)
+	@$(SIMULATION) $(KIT_MODELS) $(RTL_FILES) scripts/xprop.sv --top xprop +design=RTL \
+	    > $(MEASURE_LOGS)/xprop_rtl.log 2>&1; \
+	    $(call verdict,xprop,$(MEASURE_LOGS)/xprop_rtl.log)
+
+# feed points of the static IR check
+ir-sources:
+	@$(call need,ir_sources,$(MEASURE_DEF))
+	@mkdir -p $(MEASURE_LOGS)
+	@MEASURE_DEF=$(MEASURE_DEF) MEASURE_LEFS="$(KIT_LEFS)" MEASURE_SOURCES=$(POWER_SOURCES) \
+	    $(LAYOUT_QUERY) scripts/ir_sources.tcl > $(MEASURE_LOGS)/ir_sources.log 2>&1; \
+	    $(call verdict,ir_sources,$(MEASURE_LOGS)/ir_sources.log)
+
+# power ratios
+# Each run of the bench simulates the netlist and dumps the cells' pins over its window only.
+MEASURE_VCD_WORKLOAD ?= $(MEASURE_DIR)/power/workload.vcd
+MEASURE_VCD_IDLE ?= $(MEASURE_DIR)/power/idle.vcd
+MEASURE_VCD_QUARTER ?= $(MEASURE_DIR)/power/quarter.vcd
+
+$(MEASURE_DIR)/power/%.vcd: FORCE
+	@$(call need,power_ratio,$(MEASURE_NETLIST))
+	@mkdir -p $(@D)
+	@$(SIMULATION) $(KIT_MODELS) $(MEASURE_NETLIST) $(BENCH_FILES) scripts/power_bench.sv --top power_bench \
+	    +test=$* +seed=1 +dump=$(@D)/$*.full.vcd +window=$(@D)/$*.window > $(@D)/$*.log 2>&1; \
+	    python3 scripts/vcd_window.py $(@D)/$*.log $(@D)/$*.window $(@D)/$*.full.vcd $@
+	@rm -f $(@D)/$*.full.vcd
+
+power-ratio: $(MEASURE_VCD_WORKLOAD) $(MEASURE_VCD_IDLE) $(MEASURE_VCD_QUARTER) $(TYPICAL_LIBS)
+	@$(call need,power_ratio,$(MEASURE_DEF) $(MEASURE_SPEF))
+	@mkdir -p $(MEASURE_LOGS)
+	@MEASURE_DEF=$(MEASURE_DEF) MEASURE_SPEF="$(MEASURE_SPEF)" MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(TYPICAL_LIBS)" \
+	    MEASURE_SDC=$(SDC_FUNC) MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_SCRATCH=$(MEASURE_LOGS)/power \
+	    MEASURE_VCD_WORKLOAD=$(MEASURE_VCD_WORKLOAD) MEASURE_VCD_IDLE=$(MEASURE_VCD_IDLE) \
+	    MEASURE_VCD_QUARTER=$(MEASURE_VCD_QUARTER) \
+	    $(LAYOUT_QUERY) scripts/power_ratio.tcl > $(MEASURE_LOGS)/power_ratio.log 2>&1; \
+	    $(call verdict,power_ratio,$(MEASURE_LOGS)/power_ratio.log)
+
+measure:
+	@failed=""; \
+	for check in $(MEASURE_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "measurements failed:$$failed"; exit 1; fi
+
+# Each case names the make call that feeds a check its bad input; the check must fail on it and say so.
+MEASURE_CASES := $(sort $(wildcard tests/cases/measure/*))
+measure-bad-inputs:
+	@for case in $(MEASURE_CASES); do \
+	    run=$$(sed -n 's/^.*run: \(.*\)$$/\1/p' $$case | sed 's/ *[$$]end$$//'); \
+	    [ -n "$$run" ] || continue; \
+	    check=$$(sed -n 's/^.*fails: \([a-z_]*\).*$$/\1/p' $$case); \
+	    says=$$(sed -n 's/^.*says: \(.*\)$$/\1/p' $$case | sed 's/ *[$$]end$$//'); \
+	    logs=$(MEASURE_DIR)/cases/$$(basename $$case); mkdir -p $$logs; \
+	    $(MAKE) --no-print-directory $$run MEASURE_LOGS=$$logs POWER_SOURCES=$$logs/power_sources.toml \
+	        > $$logs/make.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL $$check:" $$logs/make.log && grep -qF "$$says" $$logs/make.log; then \
+	        echo "$$case: $$(grep -m1 "^FAIL $$check:" $$logs/make.log)"; \
+	    else \
+	        echo "$$case: $$check did not fail as it should (exit $$status, see $$logs/make.log)"; exit 1; \
+	    fi; \
+	done
