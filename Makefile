@@ -12,13 +12,16 @@ FLOW_DIR := $(BUILD)/flow
 PLACED := $(FLOW_DIR)/6_placed
 KEYS := $(BUILD)/keys
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/scenes.tcl flow/route_settings.tcl
+SDC_MODES := $(SDC_FUNC) $(SDC_SHIFT)
 MEMORY_VIEWS := $(BUILD)/views
 MEMORY_LIBS := $(foreach memory,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
     $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(MEMORY_VIEWS)/$(memory)_$(corner).lib))
-FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC)
+FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(SDC_FUNC) \
+    FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
 export MEMORY_VIEWS
 
-.PHONY: all synth synth-lanes place flow-ci eqcheck early check-floorplan check-bad-inputs clean FORCE
+.PHONY: all synth synth-lanes place route gds clock-report views signoff signoff-quick flow-ci eqcheck early check-floorplan check-bad-inputs clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -64,10 +67,20 @@ $(KEYS)/4_global_place.key: $(FLOW_DIR)/3_power_grid.odb flow/global_place.tcl $
 $(KEYS)/5_scan_stitch.key: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC)
 $(KEYS)/6_placed.key: $(FLOW_DIR)/5_scan_stitch.odb flow/placed.tcl $(FLOW_COMMON) $(SDC_FUNC)
 
+$(KEYS)/7_clock_tree.key: $(PLACED).odb flow/clock_tree.tcl $(ROUTE_COMMON) $(SDC_MODES) $(MEMORY_LIBS)
+$(KEYS)/8_tree_repair.key: $(FLOW_DIR)/7_clock_tree.odb flow/tree_repair.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/9_global_route.key: $(FLOW_DIR)/8_tree_repair.odb flow/global_route.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/10_antennas.key: $(FLOW_DIR)/9_global_route.odb flow/antennas.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/11_fill.key: $(FLOW_DIR)/10_antennas.odb flow/fill.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/12_detailed_route.key: $(FLOW_DIR)/11_fill.odb flow/detailed_route.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/14_final.key: $(FLOW_DIR)/13_eco.odb flow/final.tcl $(ROUTE_COMMON) $(SDC_MODES)
+
 $(FLOW_DIR)/%.odb: $(KEYS)/%.key
 	@mkdir -p $(FLOW_DIR)
 	$(FLOW_ENV) $(LAYOUT) $(stage_script) > $(FLOW_DIR)/$*.log 2>&1 || { tail -30 $(FLOW_DIR)/$*.log; exit 1; }
-	@grep -E "^(floorplan|scan swap|scan stitch):|^(worst slack|tns)" $(FLOW_DIR)/$*.log || true
+	@grep -E "^(floorplan|scan swap|scan stitch|clock tree|antennas|detailed route):|^(worst slack|tns)|GRT-9010|DRT-.*violations" \
+	    $(FLOW_DIR)/$*.log || true
 
 $(PLACED).def $(PLACED).v: $(PLACED).odb ;
 
@@ -78,6 +91,61 @@ $(PLACED).png: $(KEYS)/picture.key
 	    || { tail -30 $(FLOW_DIR)/picture.log; exit 1; }
 
 place: $(PLACED).odb $(PLACED).png
+
+ROUTED := $(FLOW_DIR)/12_detailed_route
+FINAL := $(FLOW_DIR)/14_final
+route: $(ROUTED).odb
+
+$(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb ;
+
+# GDS: the routed DEF with the kit's layouts of the cells and memories, merged by KLayout from run-time
+# copies of the kit's files
+KIT_COPY := $(BUILD)/kit
+KIT_FILES := sg13g2.lyt sg13g2.map lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef gds/sg13g2_stdcell.gds \
+    $(foreach memory,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,lef/$(memory).lef gds/$(memory).gds)
+
+$(KIT_COPY)/%: $(KIT_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(KEYS)/gds.key: $(FINAL).def flow/gds_merge.py $(addprefix $(KIT_COPY)/,$(KIT_FILES))
+
+$(FINAL).gds: $(KEYS)/gds.key
+	$(GDS_MERGE) flow/gds_merge.py $(KIT_COPY)/sg13g2.lyt $(KIT_COPY)/sg13g2.map $(FINAL).def $@ $(TOP) \
+	    $(addprefix $(KIT_COPY)/,$(filter %.lef,$(KIT_FILES))) -- $(addprefix $(KIT_COPY)/,$(filter %.gds,$(KIT_FILES))) \
+	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
+
+$(KEYS)/final_picture.key: $(FINAL).def flow/picture.tcl flow/settings.tcl
+
+$(FINAL).png: $(KEYS)/final_picture.key
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/final_picture.log; exit 1; }
+
+gds: $(FINAL).gds $(FINAL).png
+
+# clock insertion delay and skew by group, on the final layout
+clock-report: $(FINAL).odb
+	$(FLOW_ENV) $(LAYOUT) scripts/clock_report.tcl
+
+# views of the block for the SoC: each corner's timing in a session of its own
+BLOCK_VIEWS := $(BUILD)/views/$(TOP)
+views: $(FINAL).odb
+	@mkdir -p $(BLOCK_VIEWS)
+	for corner in slow fast; do \
+	    $(FLOW_ENV) VIEWS_DIR=$(BLOCK_VIEWS) VIEWS_CORNER=$$corner $(LAYOUT) flow/views.tcl \
+	        > $(BLOCK_VIEWS)/$$corner.log 2>&1 || { tail -20 $(BLOCK_VIEWS)/$$corner.log; exit 1; }; \
+	done
+	@ls $(BLOCK_VIEWS)
+
+# sign-off from a clean checkout: every stage to the GDS, then the whole run in the background
+signoff: $(FINAL).gds $(FINAL).png
+	nohup $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) > $(BUILD)/signoff.log 2>&1 &
+	@echo "sign-off runs in the background; its log is $(BUILD)/signoff.log"
+
+# timing and limits alone, between layouts, in a folder of its own
+signoff-quick: $(FINAL).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff_quick -j $(THREADS)
 
 # checks
 flow-ci: $(PLACED).odb

@@ -1,9 +1,12 @@
 include = "signoff/pierrot_fbd.limits.toml"
 design = "design.json"
+# time-outs doubled for the decks on a die of 2.9 mm2
+patience = 2
 
 [files]
 synth = "build/synth/pierrot_fbd.v"
-def = "build/flow/6_placed.def"
+def = "build/flow/14_final.def"
+gds = "build/flow/14_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -78,3 +81,8 @@ reason = "the kit's memory Liberty states the read data capacitance limit as 6.4
 what = "unread_input"
 names = ["m_axi_rlast", "m_axi_rresp[0]"]
 reason = "the block counts beats itself and treats EXOKAY as OKAY, as the interface description states"
+
+# The kit's extra rules run on one core, for over an hour on a die of this size; as at a release, only
+# the main rules run.
+[decks]
+extra_rules = false

@@ -1,0 +1,34 @@
+# clock tree
+set clock_max_skew 0.15
+set memory_clock_buffer sg13g2_buf_8
+# lead of the memory clock pins over the register leaves, in ns, and the estimate of the tap buffer
+# with its wire that chooses the tap
+set memory_clock_lead 0.5
+set memory_tap_delay 0.12
+set memory_tap_delay_per_um 0.0004
+set memory_tap_trials 8
+
+# repair after the tree
+# Sign-off's extraction reads long wires slower than the estimates, and a memory data pin whose
+# route detoured round its macro passed here and failed there; slew and load keep this share in hand.
+set design_slew_margin 25
+set design_cap_margin 20
+# hold slack kept in hand at every end; the memories' inputs need it
+set hold_margin 0.1
+set setup_margin 0.0
+
+# global route
+# Metal1 holds the cells' pins and rails and takes only short hops. The cuts on Metal2 and Metal3 are
+# kept low: at higher cuts the mouths of the memory channels overflow.
+set routing_adjustments {
+    Metal1 0.8
+    Metal2 0.3
+    Metal3 0.15
+    Metal4-Metal5 0.05
+}
+set vertical_layers {Metal2 Metal4}
+set margin_adjustment 0.95
+
+# antennas and fill
+set antenna_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,17 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scenes.tcl
+
+set clock_tree_built 1
+load_scenes 7_clock_tree
+estimate_parasitics -placement
+
+# limits behind the tree, then setup at the slow corner and hold at both, in both modes
+repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 8_tree_repair
+save_stage 8_tree_repair
