@@ -10,3 +10,5 @@ place-l3-boundary,2026-12-20,762dd1a,placement,1.019,0.000,-0.650,0.0994,,756233
 synth-lanes2,2026-12-20,160af15,synthesis,0.03,,,,,494946,23203,NUM_LANES=2 on the RTL of bff4ac9; 7017 registers
 synth-lanes3,2026-12-20,160af15,synthesis,0.02,,,,,591066,28858,NUM_LANES=3 on the RTL of bff4ac9; 7976 registers
 place-l3,2026-12-20,160af15,placement,0.743,0.000,-0.655,0.0992,,757733,35037,7% placement allowance; utilization 54.08%; worst path m_pix_tready to the m_pix_tdata enables; placed netlist proved equal to the RTL
+route-l3-first,2026-12-20,77372b5,GDS,0.685,0.000,0.078,,0,,,sign-off timer (slack electrical clocks); slew at u_tile_buf.u_ram0.u_sram/A_DIN[4] and load at 3 read capture flops over the limits; router markers 0
+route-l3,2026-12-20,3472869,GDS,0.684,0.000,0.121,192,0,807762,39752,sign-off timer; limits kept with margins and an ECO on extracted wires; router markers 0; antenna 0; utilization 56%; overflow in global-route tracks over the cut capacity, all with free tracks

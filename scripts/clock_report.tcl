@@ -27,7 +27,7 @@ proc driver_of {net} {
     return ""
 }
 proc is_flop {inst} { expr {[$inst findITerm SCD] ne "NULL"} }
-proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+proc is_buffer {inst} { regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName] }
 
 # registers behind each clock gate, through the tree's buffers
 proc clock_loads {net} {
