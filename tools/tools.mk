@@ -17,8 +17,8 @@ LAYOUT = laypnr -exit
 # pictures: OpenROAD's viewer without a display
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-# GDS merge: KLayout's Python module
-GDS_MERGE = $(PYTHON_EXE)
+# GDS merge: KLayout's Python module, in the machine's EDA Python or the default one
+GDS_MERGE = $(or $(PYTHON_EXE),python3)
 
 # sign-off
 SIGNOFF = signoff
