@@ -107,8 +107,33 @@ proc dump_window {path} {
     return [list [expr {$start * $scale}] [expr {[lindex $steps end] * $scale}]]
 }
 
+# clock network
+# Each clock gate and the buffers behind it, up to the next gates, form a group; the buffers between
+# the clock port and the gates form the trunk.
+proc clock_loads {net group} {
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] ne "input"} continue
+        set cell [get_cells -of_objects $pin]
+        set name [string map {\\ {}} [get_full_name $cell]]
+        set ref [get_property $cell ref_name]
+        if {[string match sg13g2_slgcp_* $ref] && ![dict exists $::clock_group $name]} {
+            set gate [regsub {\.u_cg$} $name {}]
+            dict set ::clock_group $name $gate
+            clock_loads [get_nets -of_objects [get_pins [get_full_name $cell]/GCLK]] $gate
+        } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} $ref] && ![dict exists $::clock_group $name]} {
+            dict set ::clock_group $name $group
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                clock_loads [get_nets -of_objects $output] $group
+            }
+        }
+    }
+}
+set clock_group [dict create]
+clock_loads [get_nets [[[[ord::get_db_block] findBTerm clk] getNet] getName]] "trunk from clk"
+
 file mkdir $scratch
 set units [dict create]
+set clocks [dict create]
 set highest [dict create]
 set pins [get_pins -hierarchical *]
 foreach run $runs {
@@ -155,7 +180,12 @@ foreach run $runs {
                 || ![string is double -strict $total]} continue
         set name [string map {\\ {}} $name]
         set unit [expr {[string match *.u_sram $name] ? "macros" : [lindex [split $name .] 0]}]
-        if {$unit eq $name} {
+        if {[dict exists $clock_group $name]} {
+            set unit "clock network"
+            set group [dict get $clock_group $name]
+            set sum [expr {[dict exists $clocks $group $run] ? [dict get $clocks $group $run] : 0.0}]
+            dict set clocks $group $run [expr {$sum + 1e3 * $total}]
+        } elseif {$unit eq $name} {
             set unit "no unit name"
         }
         set sum [expr {[dict exists $units $unit $run] ? [dict get $units $unit $run] : 0.0}]
@@ -195,6 +225,16 @@ foreach unit [lsort -command {apply {{a b} {
     }}} [dict keys $units]] {
     puts [format "    %-16s %9.3f %9.3f %9.3f" $unit {*}[lmap run $runs {
         expr {[dict exists $units $unit $run] ? [dict get $units $unit $run] : 0.0}
+    }]]
+}
+
+puts "\nclock network by gate, the gate and the buffers behind it, mW (the first 12 by the quarter run):"
+puts [format "    %-34s %9s %9s %9s" gate {*}$runs]
+foreach group [lrange [lsort -command {apply {{a b} {
+        expr {[dict get $::clocks $b quarter] > [dict get $::clocks $a quarter] ? 1 : -1}
+    }}} [dict keys $clocks]] 0 11] {
+    puts [format "    %-34s %9.3f %9.3f %9.3f" $group {*}[lmap run $runs {
+        expr {[dict exists $clocks $group $run] ? [dict get $clocks $group $run] : 0.0}
     }]]
 }
 
