@@ -1,13 +1,12 @@
-# measurements beside sign-off: clock gating, scan shift, X after reset, IR feed points, power ratios
-
 # inputs
-# The placed stage stands in until the final one exists. Set MEASURE_STAGE to the final stage, and
-# MEASURE_SPEF to its SPEF, and every measurement follows. No layout file is a prerequisite, so that a
-# measurement never starts the flow; a missing one fails the measurement.
-MEASURE_STAGE ?= $(FLOW_DIR)/6_placed
+# The measurements read the final stage and its SPEF. On the placed stage, with
+# MEASURE_STAGE=$(FLOW_DIR)/6_placed and an empty MEASURE_SPEF, the power is an estimate from placement.
+# No layout file is a prerequisite, so that a measurement never starts the flow; a missing one fails
+# the measurement.
+MEASURE_STAGE ?= $(FINAL)
 MEASURE_NETLIST ?= $(MEASURE_STAGE).v
 MEASURE_DEF ?= $(MEASURE_STAGE).def
-MEASURE_SPEF ?=
+MEASURE_SPEF ?= $(MEASURE_STAGE).spef
 MEASURE_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 MEASURE_DIR ?= $(BUILD)/measure
 MEASURE_LOGS ?= $(MEASURE_DIR)/logs
