@@ -237,9 +237,11 @@ Integration notes
   at its port registers: 3.9 ns for the AXI read port, 4.35 ns for the
   command stream and 3.5 ns for the output stream, inputs and outputs alike.
 * The supply pins are the block's TopMetal1 straps, which run north to south.
-  The SoC's TopMetal2 straps run east to west over the block, a VDD and a VSS
-  strap every 100 um, and feed the block's grid where they cross its
-  TopMetal1 straps. The block's own static drop is at most 3% of the supply
+  The SoC's TopMetal2 straps run east to west over the block, a VDD strap
+  every 100 um starting 25 um above the block's south die edge and a VSS
+  strap every 100 um starting 75 um above it. They feed the block's grid
+  where they cross its TopMetal1 straps, and the block's static drop is
+  analysed with its feed points at exactly those crossings. The block's own static drop is at most 3% of the supply
   on each rail, on top of the SoC's share.
 * The SRAM test ports are tied off inside the block. Scan uses eight chains
   between ``scan_in`` and ``scan_out``, with ``scan_en`` and ``test_mode``
