@@ -53,16 +53,6 @@ module fbd_axi_rd (
     end
   end
 
-  // unit clock for the walker and the credits
-  logic unit_clk;
-
-  fbd_clock_gate u_unit_gate (
-    .clk(clk),
-    .enable(frame_busy | reset_hold),
-    .scan_en(scan_en),
-    .gclk(unit_clk)
-  );
-
   // tile-row walker
   logic        walk_active;
   logic        walk_chroma;
@@ -72,7 +62,11 @@ module fbd_axi_rd (
   logic [7:0]  walk_rows_left;
   logic        burst_ready;
   logic [3:0]  burst_tiles;
+  logic [3:0]  burst_tiles_next;
+  logic        burst_load;
+  logic        burst_covered;
   logic [7:0]  credits;
+  logic [7:0]  credits_next;
   logic        issue;
   logic        row_end;
   logic        plane_end;
@@ -80,7 +74,19 @@ module fbd_axi_rd (
   logic [7:0]  tiles_to_page;
   logic [6:0]  tiles_limit;
 
-  assign issue = burst_ready && !m_axi_arvalid && (credits >= 8'(burst_tiles));
+  assign issue = burst_ready && !m_axi_arvalid && burst_covered;
+  assign burst_load = walk_active && !burst_ready;
+
+  // unit clock for the walker and the credits, open on activity
+  logic unit_clk;
+
+  fbd_clock_gate u_unit_gate (
+    .clk(clk),
+    .enable(frame_start | burst_load | issue | slot_release | reset_hold),
+    .scan_en(scan_en),
+    .gclk(unit_clk)
+  );
+
   assign row_end = walk_tiles_left == 7'(burst_tiles);
   assign plane_end = walk_rows_left == 8'd1;
 
@@ -106,7 +112,6 @@ module fbd_axi_rd (
       walk_tiles_left <= '0;
       walk_rows_left <= '0;
       burst_ready <= 1'b0;
-      burst_tiles <= '0;
     end else if (frame_start) begin
       walk_active <= 1'b1;
       walk_chroma <= 1'b0;
@@ -134,14 +139,15 @@ module fbd_axi_rd (
       end else begin
         walk_active <= 1'b0;
       end
-    end else if (walk_active && !burst_ready) begin
+    end else if (burst_load) begin
       burst_ready <= 1'b1;
-      burst_tiles <= tiles_limit[3:0];
     end
   end
 
-  // next row base, one cycle behind the row base; no issue follows a row change
-  // sooner than two cycles later
+  assign burst_tiles_next = (burst_load && !frame_start) ? tiles_limit[3:0] : burst_tiles;
+
+  // next row base, one cycle behind the row base; the burst load after each row
+  // change clocks it, and no issue follows a row change sooner than two cycles later
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_row_base <= '0;
@@ -150,21 +156,28 @@ module fbd_axi_rd (
     end
   end
 
-  // slot credits
+  // slot credits and burst size, with the credit check one cycle ahead of the
+  // issue, so that the issue is a gate enable
+  assign credits_next = credits - (issue ? 8'(burst_tiles) : 8'd0) + 8'(slot_release);
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= SLOTS;
+      burst_tiles <= '0;
+      burst_covered <= 1'b1;
     end else begin
-      credits <= credits - (issue ? 8'(burst_tiles) : 8'd0) + 8'(slot_release);
+      credits <= credits_next;
+      burst_tiles <= burst_tiles_next;
+      burst_covered <= credits_next >= 8'(burst_tiles_next);
     end
   end
 
-  // address channel, loaded with each prepared burst and held while valid
+  // address channel, loaded at each issue and held while valid
   logic address_clk;
 
   fbd_clock_gate u_address_gate (
     .clk(clk),
-    .enable((burst_ready & !m_axi_arvalid) | reset_hold),
+    .enable(issue | reset_hold),
     .scan_en(scan_en),
     .gclk(address_clk)
   );
@@ -194,12 +207,13 @@ module fbd_axi_rd (
     end
   end
 
-  // read data boundary registers
+  // read data boundary registers, clocked on the handshake only; rvalid comes
+  // from the fabric's register and passes one gate, within the AXI input budget
   logic data_clk;
 
   fbd_clock_gate u_data_gate (
     .clk(clk),
-    .enable(m_axi_rready | reset_hold),
+    .enable((m_axi_rvalid & m_axi_rready) | reset_hold),
     .scan_en(scan_en),
     .gclk(data_clk)
   );

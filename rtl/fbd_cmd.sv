@@ -57,9 +57,11 @@ module fbd_cmd (
 
   assign take = s_cmd_tvalid & s_cmd_tready;
 
+  // word registers, clocked on the handshake only; tvalid passes one gate,
+  // within the command input budget
   fbd_clock_gate u_word_gate (
     .clk(clk),
-    .enable(s_cmd_tready | reset_hold),
+    .enable(take | reset_hold),
     .scan_en(scan_en),
     .gclk(word_clk)
   );

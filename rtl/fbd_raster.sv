@@ -5,7 +5,6 @@ module fbd_raster #(
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    frame_start,
-  input  logic                    frame_busy,
   input  logic [6:0]              cfg_tiles,
   input  logic                    cfg_dest,
   input  logic                    packet_error,
@@ -51,12 +50,21 @@ module fbd_raster #(
     end
   end
 
-  // unit clock
-  logic unit_clk;
+  // unit clock, open on activity
+  logic       unit_clk;
+  logic       unit_open;
+  logic       pins_written;
+  logic       full_pending;
+  logic       draining;
+  logic [2:0] valid_pipe;
+  logic       out_nonempty;
+
+  assign unit_open = frame_start | row_open | (|wr_valid) | pins_written | full_pending | draining
+                     | (|valid_pipe) | out_nonempty | m_pix_tvalid;
 
   fbd_clock_gate u_unit_gate (
     .clk(clk),
-    .enable(frame_busy | reset_hold),
+    .enable(unit_open | reset_hold),
     .scan_en(scan_en),
     .gclk(unit_clk)
   );
@@ -101,7 +109,6 @@ module fbd_raster #(
   logic [1:0] bank_final;
   logic [1:0] bank_written;
   logic [1:0] bank_state_next [2];
-  logic       draining;
   logic       drain_bank;
   logic       next_bank;
   logic       start_drain;
@@ -158,7 +165,11 @@ module fbd_raster #(
       bank_first <= '0;
       bank_chroma <= '0;
       bank_final <= '0;
+      pins_written <= 1'b0;
+      full_pending <= 1'b0;
     end else begin
+      pins_written <= |wr_valid;
+      full_pending <= (bank_state[0] == BANK_FULL) || (bank_state[1] == BANK_FULL);
       for (int b = 0; b < 2; b++) begin
         bank_state[b] <= bank_state_next[b];
         bank_free[b] <= bank_state_next[b] == BANK_FREE;
@@ -397,7 +408,6 @@ module fbd_raster #(
   logic [MARK_BITS-1:0] marks_pins;
   logic [MARK_BITS-1:0] marks_dout;
   logic [MARK_BITS-1:0] marks_capture;
-  logic [2:0]           valid_pipe;
   logic [2:0]           bank_pipe;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -420,7 +430,6 @@ module fbd_raster #(
 
   // output queue, reads issued only against its free entries
   logic [MARK_BITS+127:0] out_head;
-  logic                   out_nonempty;
   logic [2:0]             out_count;
   logic [127:0]           push_data;
 

@@ -5,7 +5,6 @@ module fbd_tile_buf #(
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 frame_start,
-  input  logic                 frame_busy,
   input  logic [6:0]           cfg_tiles,
   input  logic [7:0]           cfg_luma_rows,
   input  logic [6:0]           cfg_chroma_rows,
@@ -49,22 +48,41 @@ module fbd_tile_buf #(
     return owned;
   endfunction
 
+  function automatic logic phase_start(logic [3:0] phase_value);
+    logic start;
+    start = 1'b0;
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      if (phase_value == slot_start(lane)) begin
+        start = 1'b1;
+      end
+    end
+    return start;
+  endfunction
+
   // slot schedule, free running from reset release
   logic [3:0]           phase;
   logic [NUM_LANES-1:0] turn;
   logic                 write_open;
+  logic                 claim_due;
+  logic                 hand_active;
+  logic [7:0]           ready_tiles;
+  logic                 pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
       turn <= '0;
       write_open <= 1'b0;
+      claim_due <= 1'b0;
     end else begin
       phase <= phase + 4'd1;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         turn[lane] <= phase + 4'd2 == slot_start(lane);
       end
       write_open <= !phase_owned(phase + 4'd2);
+      // a possible hand-out in the next cycle; on the free-running clock, as the
+      // unit clock is closed while a ready tile waits for its turn
+      claim_due <= phase_start(phase + 4'd2) && (hand_active || frame_start) && ((ready_tiles != 8'd0) || pop);
     end
   end
 
@@ -80,12 +98,17 @@ module fbd_tile_buf #(
     end
   end
 
-  // unit clock
+  // unit clock, open on activity
   logic unit_clk;
+  logic unit_open;
+  logic hand_busy;
+  logic pin_men;
+
+  assign unit_open = frame_start | beat_valid | queue_nonempty | pin_men | claim_due | hand_busy;
 
   fbd_clock_gate u_unit_gate (
     .clk(clk),
-    .enable(frame_busy | reset_hold),
+    .enable(unit_open | reset_hold),
     .scan_en(scan_en),
     .gclk(unit_clk)
   );
@@ -95,7 +118,6 @@ module fbd_tile_buf #(
   logic                  queue_nonempty;
   logic [COUNT_BITS-1:0] queue_count;
   logic [COUNT_BITS-1:0] fill_next;
-  logic                  pop;
 
   assign pop = queue_nonempty & write_open;
 
@@ -142,11 +164,9 @@ module fbd_tile_buf #(
   end
 
   // hand-out
-  logic       hand_active;
   logic [6:0] hand_x;
   logic [8:0] hand_row;
   logic [8:0] last_row;
-  logic [7:0] ready_tiles;
   logic [6:0] read_slot;
   logic       second_read;
   logic       hand_bank;
@@ -240,12 +260,14 @@ module fbd_tile_buf #(
       claim_second <= '0;
       claim_third <= '0;
       tile_beat <= '0;
+      hand_busy <= 1'b0;
       slot_release <= 1'b0;
       tag_first <= '0;
       tag_second <= '0;
       tag_held <= '0;
     end else begin
       tile_claim <= turn & {NUM_LANES{claim_now}};
+      hand_busy <= claim_now | second_read | (|claim_second) | (|claim_third);
       claim_second <= tile_claim;
       claim_third <= claim_second;
       tile_beat <= claim_second | claim_third;
@@ -263,7 +285,6 @@ module fbd_tile_buf #(
   assign tile_tag = {1'b0, tag_held};
 
   // macro pins
-  logic         pin_men;
   logic         pin_wen;
   logic         pin_ren;
   logic [7:0]   pin_addr;
