@@ -465,8 +465,15 @@ datapath from a registered busy flag. Stage gates inside a unit open on the
 valid bit of the stage ahead and clock data registers only. Valid bits stay
 on the unit clock, because a valid bit behind its own stage gate could never
 clear. Every enable comes from a register decoded one cycle early, with at
-most two gate levels before the clock gate. At least 90% of the flops are
-behind a gate.
+most two gate levels before the clock gate. The unit gates of the tile
+buffer, the raster and the read master open only in cycles in which a
+register behind them can change, not for the whole frame, so that their
+clock trees follow the tile rate. Two boundary registers are the exception to
+the enable rule: the AXI read data registers open on ``m_axi_rvalid`` and
+the command word registers on ``s_cmd_tvalid``, each gated with its own
+registered ready through one gate. Their enables therefore take the port's
+input budget, and leave more than 3 ns at the clock gate. At least 90% of the
+flops are behind a gate.
 
 Operand isolation holds the dequantizer and transform inputs still for idle
 lanes and zero-width coefficients. A zero-width coefficient keeps its input
