@@ -27,6 +27,8 @@ set routing_adjustments {
     Metal4-Metal5 0.05
 }
 set vertical_layers {Metal2 Metal4}
+# Metal1 kept clear round each macro, in um
+set macro_metal1_band 1.0
 set margin_adjustment 0.95
 
 # antennas and fill

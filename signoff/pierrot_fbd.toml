@@ -78,6 +78,15 @@ name = ["*u_sram/A_DOUT*"]
 reason = "the kit's memory Liberty states the read data capacitance limit as 6.4e-14 in a file whose unit is the picofarad, which no wire meets; the SDC holds these pins to 0.064 pF, the end of their delay tables"
 
 [[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arlen[0]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]", "m_axi_arburst[1]",
+         "m_axi_arcache[0]", "m_axi_arcache[1]", "m_axi_arcache[2]", "m_axi_arcache[3]",
+         "m_axi_arprot[0]", "m_axi_arprot[1]", "m_axi_arprot[2]"]
+reason = "fixed by design, as the interface description states: 16-byte INCR beats, normal non-cacheable, unprivileged secure data, each burst on a multiple of 32 bytes; a burst carries whole tiles of two beats, at most 16 beats, so arlen is odd and below 16"
+
+[[allow]]
 what = "unread_input"
 names = ["m_axi_rlast", "m_axi_rresp[0]"]
 reason = "the block counts beats itself and treats EXOKAY as OKAY, as the interface description states"
