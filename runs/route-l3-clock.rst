@@ -36,8 +36,15 @@ tile buffer. The register spread is 0.34 ns at the tree stage by this timer
 and 0.53 ns on the routed block, well over the builder's own 0.11 ns, which
 it measures on its own wire model. Sign-off's clock checks pass on this
 layout (port registers within the 0.5 ns that a block with macros is
-allowed), and setup and hold close at both corners, but the spread was not
-traced to its cause.
+allowed), and setup and hold close at both corners.
+
+The spread lies between gated branches, not within them: inside a gate's
+branch the registers spread a median 41 ps and at most 165 ps, but the
+branch means run from 1.97 ns at the output queue's entry gates
+(``u_raster.u_out_queue.g_entry[*].u_gate``, two gate levels deep behind
+``u_raster.u_out_gate``) to 2.45 ns at the profile table's
+(``u_cmd.g_profile[*].u_gate``, 208 registers each). The builder balances
+gated branches against each other only coarsely.
 
 The clock gates sit a median 19.7 um from the centre of their registers;
 ``u_tile_buf.u_unit_gate.u_cg`` is 517 um from the centre of its 123
@@ -45,5 +52,5 @@ registers, which span the tile buffer's channel and the south band.
 ``scan_en`` reaches the flops through the buffer tree of the design-rule
 repair at placement.
 
-Not done: the leads are not retuned after repair, and the spread of the
-gated branches is open.
+Not done: the leads are not retuned after repair, and the branches are not
+balanced by hand (delay ahead of the early gates' clock pins).

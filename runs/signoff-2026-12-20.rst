@@ -1,0 +1,41 @@
+Sign-off of the first routed layout
+===================================
+
+The whole sign-off ran on the layout of run ``route-l3`` (flow commit
+3472869, RTL of commit 77372b5), started by ``make signoff`` at 17:38 and
+finished after 23 minutes, with ``[decks] extra_rules = false`` and eight
+cores. Excerpts of its output::
+
+    FAIL  structure    6 of 7 items passed, 48 s
+            fail constant_output: 22 constant outputs not listed under [[allow]] what = "constant_output": m_axi_araddr[0], m_axi_araddr[1], m_axi_araddr[2], m_axi_araddr[3], m_axi_araddr[4] and 17 more
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  electrical   19 of 19 items passed, 342 s
+    PASS  slack        42 of 42 items passed, 345 s
+    PASS  clocks       10 of 10 items passed, 600 s
+    PASS  ir           2 of 2 items passed, 742 s
+    PASS  routing      6 of 6 items passed, 842 s
+    PASS  lvs          11 of 11 items passed, 1126 s
+    FAIL  drc          3 of 4 items passed, 1382 s
+            fail rule/M1.e: 7 of '5.16. M1.e Min. space of Metal1 lines if, at least one line is wider than 0.15 µm and the parallel run is more than 1.0 µm is 0.22 um' at (617.51, 910.80) in pierrot_fbd, (719.45, 910.80) in pierrot_fbd, (1615.88, 910.80) in pierrot_fbd and 4 more
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for pierrot_fbd: run once with --record, and commit it
+    figures: bench_samples_per_kcycle=12521 synth_cells=28594 die_area_um2=2.9088e+06 core_area_um2=2.8496e+06 cell_area_um2=8.0776e+05 wire_length_um=3.0453e+06 power_mw=45.278 period_ns=8.695 setup_slack_ns=0.68372 hold_slack_ns=0.12064 timed_endpoints=43911 exceptions=6 excepted_endpoints=6 max_delays_ns=4
+    SIGNOFF FAIL pierrot_fbd (not signed off): 27 passed; failed: structure, drc, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed: lock, design, size, bench, crossings, placement,
+coverage, grid, antenna, parasitics, corners, macros, gatesim, exceptions,
+power, rtl, constrained, sdc, mutants and goals. The kit's extra rules and
+the density rules were not run.
+
+The 22 constant outputs are the AXI read address fields that the interface
+description fixes; they are now listed under ``[[allow]]``.
+
+All seven M1.e markers lie on the upper edge of the two bank ``ram1``
+memories (y = 910.7 um), between the memory's edge metal and Metal1 wires
+that the router laid along it 0.2 um away, over runs of 7 to 194 um. The
+router keeps the plain Metal1 spacing from the memories' Metal1 blockage.
+The global route stage now blocks Metal1 in a band of 1 um round each
+macro.
+
+The record check needs a whole run with ``--record`` and its
+``runs/signoff.csv`` committed.
