@@ -5,7 +5,8 @@ The plan was reviewed before any design work against the requirements alone,
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. Each finding below was shown with a
-failing case. Severity S is serious and M minor. The fixes are part of the
+failing case. DR-11 and DR-12 come from the review of the clock gating
+change that the first routed power measurement called for. Severity S is serious and M minor. The fixes are part of the
 specification.
 
 .. list-table::
@@ -100,6 +101,26 @@ specification.
        256x64 read margin was overstated.
      - Both figures corrected.
      - none needed
+   * - DR-11
+     - S
+     - With unit gates opened for the whole frame, the routed layout at a
+       quarter of the peak tile rate drew 40.7% of full-load standard-cell
+       power against the limit of 40%, because 2.66 mW of clock power behind
+       the tile buffer, raster and read master gates did not fall with the
+       rate.
+     - The unit gates of those three units open only in cycles in which a
+       register behind them can change, and the read data registers open on
+       the read handshake.
+     - the quarter-rate and idle power ratios on the routed layout
+       (``make measure``), and every bench run unchanged
+   * - DR-12
+     - M
+     - Opening the read data and command word registers on the port
+       handshake breaks the rule that every gate enable comes from a
+       register, so the enable arrives late in the cycle at the clock gate.
+     - The exception is stated in the specification, with the port's input
+       budget on the enable and more than 3 ns left at the clock gate.
+     - the gating items of sign-off's slack check in both modes and corners
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full
