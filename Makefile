@@ -183,7 +183,7 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KEYS) $(EQ_DIR)
 
 # continuous integration
-# The model tests, the bench with its mutants, and the flow through placement with the checks that hold
+# The model tests, the bench with its coverage and mutants, and the flow through placement with the checks that hold
 # the placed design to its constraints, floorplan and scan targets.
 FUNCTION_OUT := $(BUILD)/signoff/function
 UNIT_TESTS = bash tools/unit_tests.sh all
@@ -198,6 +198,6 @@ unit:
 	$(UNIT_TESTS)
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(FUNCTION_OUT)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
 include scripts/measure.mk
