@@ -53,9 +53,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_after_tree
 detailed_placement
 
 set touched {}

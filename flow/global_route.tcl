@@ -23,9 +23,7 @@ route_globally $build/reports/9_global_route_congestion.rpt
 
 # repair on global routes
 estimate_parasitics -global_routing
-repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_after_tree
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

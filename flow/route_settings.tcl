@@ -15,7 +15,9 @@ set design_slew_margin 25
 set design_cap_margin 20
 # hold slack kept in hand at every end; the memories' inputs need it
 set hold_margin 0.1
-set setup_margin 0.0
+# Sign-off times the slow corner on its largest RC, about 12% over the flow's extraction; on the reset's
+# recovery paths, long chains of buffers and wire, that came to 0.35 ns.
+set setup_margin 0.35
 
 # global route
 # Metal1 holds the cells' pins and rails and takes only short hops. The cuts on Metal2 and Metal3 are

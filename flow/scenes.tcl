@@ -106,3 +106,10 @@ proc route_globally {{congestion_report ""}} {
         global_route -allow_congestion
     }
 }
+
+proc repair_after_tree {} {
+    global design_slew_margin design_cap_margin setup_margin hold_margin
+    repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+}

@@ -6,9 +6,7 @@ load_scenes 7_clock_tree
 estimate_parasitics -placement
 
 # limits behind the tree, then setup at the slow corner and hold at both, in both modes
-repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_after_tree
 detailed_placement
 check_placement -verbose
 
