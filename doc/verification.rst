@@ -73,7 +73,7 @@ the design description.
      - DR-8
 
 The workload gives 12,521 samples per 1,000 cycles, against the ideal 12,522
-of the specification's Throughput section (``make function``, commit 3f34c6b).
+of the specification's Throughput section (``make function``, commit 1f98159).
 
 Each check of the testbench was seen to fail on a bad input: a flipped data
 bit, a forced ``tuser[2]``, a forced OKAY response, a forced ``s_cmd_tuser``,
@@ -95,11 +95,11 @@ two and three lanes, back-pressure, an error tile and a reset in a frame.
 Coverage and mutants
 --------------------
 
-The testbench covers 732 of 732 RTL lines and 241 of 241 branches (sign-off
+The testbench covers every RTL line and branch (100% of each, sign-off
 coverage check). The sign-off mutant check catches 27 of 30 mutants over all
-modules and 17 of 20 in control logic (``make function``, commit 3f34c6b), above
-its bars of 85% and 70%. Six
-mutants survive, and no test was found that reaches them:
+modules and 18 of 20 in control logic, above its bars of 85% and 70%. Both
+figures are from ``make function`` on commit 1f98159. Five mutants survive,
+and no test was found that reaches them:
 
 .. list-table::
    :header-rows: 1
@@ -111,17 +111,18 @@ mutants survive, and no test was found that reaches them:
      - the stale value is overwritten before any hand-out uses it
    * - ``u_lane[1].entry_valid`` never reset
      - the next stage is reset and ignores it
-   * - ``u_lane[1].u_recon.directions`` never reset
-     - overwritten by the next tile's header before use
-   * - ``u_lane[0].claim_held`` never reset
-     - it feeds only the lane's clock gate enable, so it changes power, not
-       data
-   * - ``u_tile_buf.hand_active`` reset value inverted
-     - no tile can be ready after a frame's last hand-out, so the value is
-       never read
+   * - ``u_raster.reset_hold`` stuck at 0 in the unit gate's enable
+     - the gate then stays closed during reset, and the flops behind it keep
+       their start values, which in every simulation are already their reset
+       values
+   * - ``u_tile_buf.unit_open`` stuck at 1
+     - the unit clock then runs in every cycle, which costs power and changes
+       no output; the power ratios measure this, the bench cannot
    * - ``test_mode`` select inverted in ``fbd_reset_sync``
      - it moves the reset release by two cycles, which the specification
        does not fix
 
-Thirty seeds of the ``test=pulses`` run were tried against each never-reset
-mutant and caught none.
+Thirty seeds of the ``test=pulses`` run were tried against the never-reset
+mutants of an earlier draw and caught none. A start state of random values
+would expose the stuck reset hold in the raster, but the sign-off bench check
+starts every run from zeros.
