@@ -123,6 +123,6 @@ and no test was found that reaches them:
        does not fix
 
 Thirty seeds of the ``test=pulses`` run were tried against the never-reset
-mutants of an earlier draw and caught none. A start state of random values
-would expose the stuck reset hold in the raster, but the sign-off bench check
-starts every run from zeros.
+mutants of an earlier draw and caught none. A bench run from a start state
+of random values might expose the stuck reset hold in the raster. That was
+not tried.
