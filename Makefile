@@ -138,9 +138,11 @@ views: $(FINAL).odb
 	done
 	@ls $(BLOCK_VIEWS)
 
-# sign-off from a clean checkout: every stage to the GDS, then the whole run in the background
+# sign-off from a clean checkout: every stage to the GDS, then the whole run in the background;
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL).gds $(FINAL).png
-	nohup $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) > $(BUILD)/signoff.log 2>&1 &
+	nohup $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 &
 	@echo "sign-off runs in the background; its log is $(BUILD)/signoff.log"
 
 # timing and limits alone, between layouts, in a folder of its own
