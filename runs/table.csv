@@ -12,3 +12,6 @@ synth-lanes3,2026-12-20,160af15,synthesis,0.02,,,,,591066,28858,NUM_LANES=3 on t
 place-l3,2026-12-20,160af15,placement,0.743,0.000,-0.655,0.0992,,757733,35037,7% placement allowance; utilization 54.08%; worst path m_pix_tready to the m_pix_tdata enables; placed netlist proved equal to the RTL
 route-l3-first,2026-12-20,77372b5,GDS,0.685,0.000,0.078,,0,,,sign-off timer (slack electrical clocks); slew at u_tile_buf.u_ram0.u_sram/A_DIN[4] and load at 3 read capture flops over the limits; router markers 0
 route-l3,2026-12-20,3472869,GDS,0.684,0.000,0.121,192,0,807762,39752,sign-off timer; limits kept with margins and an ECO on extracted wires; router markers 0; antenna 0; utilization 56%; overflow in global-route tracks over the cut capacity, all with free tracks
+route-l3-band,2026-12-20,741f2e0,GDS,0.083,0.000,0.108,,0,,,sign-off timer; Metal1 kept 1 um off the macros; drc passes (partial run drc structure routing); worst path reset recovery to u_raster.g_capture[0].data[94] on the RTL of 461b8d3
+route-l3-reset-hold,2026-12-20,741f2e0,GDS,-0.015,,0.126,,0,,,trial: reset tree held during repair; sign-off timer; dropped
+route-l3-margin,2026-12-20,75c1d02,GDS,0.361,0.000,0.131,139,0,798548,39285,sign-off timer; setup repair aims 0.35 ns past the target; router markers 0; antenna 0; overflow in global-route tracks over the cut capacity
