@@ -21,7 +21,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) 
     FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
 export MEMORY_VIEWS
 
-.PHONY: all synth synth-lanes place route gds clock-report views signoff signoff-quick flow-ci eqcheck early check-floorplan check-bad-inputs clean FORCE
+.PHONY: all synth synth-lanes place route gds clock-report views signoff signoff-quick flow-ci equivalence early check-floorplan check-bad-inputs clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -177,8 +177,8 @@ check-bad-inputs: $(PLACED).odb
 	done
 
 # equivalence of the placed netlist with the RTL
-EQ_DIR := $(BUILD)/eqcheck
-eqcheck: $(PLACED).v
+EQ_DIR := $(BUILD)/equivalence
+equivalence: $(PLACED).v
 	$(call EQUIVALENCE,$(PLACED).v,$(EQ_DIR),$(SYNTH_DIR))
 
 clean:
@@ -190,7 +190,7 @@ clean:
 FUNCTION_OUT := $(BUILD)/signoff/function
 UNIT_TESTS = bash tools/unit_tests.sh all
 .PHONY: ci model-test unit function
-ci: model-test unit function flow-ci check-floorplan check-bad-inputs eqcheck early
+ci: model-test unit function flow-ci check-floorplan check-bad-inputs equivalence early
 
 model-test:
 	python3 -m pytest -q tests/model
