@@ -39,3 +39,36 @@ macro.
 
 The record check needs a whole run with ``--record`` and its
 ``runs/signoff.csv`` committed.
+
+Sign-off of the final layout
+============================
+
+The second whole run, ``make signoff SIGNOFF_FLAGS=--record`` at 18:58 on
+the layout of run ``route-l3-margin`` (commit 385da3b, RTL of commit
+461b8d3), with the Metal1 band round the macros, the constant outputs
+listed and setup repair aimed 0.35 ns past the target. It finished after
+21 minutes and wrote ``runs/signoff.csv``::
+
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 251 s
+    PASS  electrical   19 of 19 items passed, 257 s
+    PASS  slack        42 of 42 items passed, 262 s
+    PASS  clocks       10 of 10 items passed, 510 s
+    PASS  ir           2 of 2 items passed, 761 s
+            note: static, with ideal supplies: VDD over its 31 pin shapes on TopMetal1; VSS over its 32 pin shapes on TopMetal1
+    PASS  routing      6 of 6 items passed, 929 s
+    PASS  lvs          11 of 11 items passed, 1178 s
+    PASS  drc          3 of 3 items passed, 1193 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_samples_per_kcycle=12521 synth_cells=28785 die_area_um2=2.9112e+06 core_area_um2=2.8518e+06 cell_area_um2=7.9855e+05 wire_length_um=2.9299e+06 power_mw=43.387 period_ns=8.695 setup_slack_ns=0.36108 hold_slack_ns=0.13082 timed_endpoints=43941 exceptions=6 excepted_endpoints=6 max_delays_ns=4
+    SIGNOFF PASS pierrot_fbd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Figures of that run beside the verdict: clock latency 2.39 ns at the slow
+corner, clock skew 0.65 ns, port skew 0.47 ns, clock slew 141 ps at the
+typical corner (limit 150), static drop 0.07% (0.85 mV).
+
+Unchecked here: the kit's extra rules and density rules; the drop with the
+SoC's feed points, since the run fed each supply over all its TopMetal1 pin
+shapes; the kit's stricter antenna deck.
