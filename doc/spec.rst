@@ -506,9 +506,28 @@ Floorplan
 ---------
 
 Utilization is standard-cell plus macro area over core area. The floorplan
-starts at 54%. The six macros cover 786,770 um2. With about 690,000 um2 of
-scan-inserted cells the core is near 2.73 mm2, or 2,340 x 1,170 um at 2:1.
-The outline is fixed from the measured cell area at RTL freeze.
+starts at 54%. The six macros cover 786,770 um2. The plan took about 690,000
+um2 of scan-inserted cells, which gave a core near 2.73 mm2, or 2,340 x 1,170
+um at 2:1.
+
+The outline was fixed from the cell area measured at RTL freeze (RTL of
+commit 56dbe59, synthesis at three lanes):
+
+=====================================  ============
+item                                   area (um2)
+=====================================  ============
+standard cells after synthesis         588,261
+scan twins of 7,907 flops              114,772
+cells that placement adds (7%)         49,212
+macros                                 786,771
+total                                  1,539,016
+core at 54%                            2,850,029
+=====================================  ============
+
+At 2:1 on the placement grid of 0.48 x 3.78 um this is a core of
+2,387.52 x 1,194.48 um, 53.97% full at the start. It leaves 224 um between
+raster bank 0 and the tile buffer pair. The 358 south pins lie 6.24 um
+apart.
 
 ::
 
