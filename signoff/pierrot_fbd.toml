@@ -1,4 +1,4 @@
-include = "signoff/pierrot_fbd.limits.toml"
+include = ["signoff/pierrot_fbd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 # time-outs doubled for the decks on a die of 2.9 mm2
 patience = 2
