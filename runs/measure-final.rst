@@ -75,3 +75,37 @@ not yet committed; it was repeated on the committed RTL of 629c3ff and
 passed. Unchecked here: the window of the quarter run is its frame, first
 beat to last, and the product's own mix (a frame at peak rate, then idle) is
 not simulated.
+
+Final layout after the activity gating
+--------------------------------------
+
+The quarter-rate miss above led to the activity-gated unit clocks of the
+raster, tile buffer and read master (RTL of commit 56dbe59, record Unit
+clocks that open on activity). ``make measure`` then ran at 19:10 UTC on the
+final stage of run ``route-l3-margin``, the layout that passed the whole
+sign-off (``14_final.v`` sha256 d8c35d098832, ``14_final.def`` 9603eba2173a,
+``14_final.spef`` 19bbe98611e9), with its extracted parasitics at the typical
+corner. Every measurement passed.
+
+=====================  ====================  ====================  ========
+measurement            before (first route)  final layout          limit
+=====================  ====================  ====================  ========
+gated share            99.1%                 99.1%                 >= 90%
+scan shift             PASS                  PASS, 7,907 flops     --
+X after reset          PASS                  PASS                  --
+IR feed points         372 VDD, 384 VSS      372 VDD, 384 VSS      --
+idle / workload        4.2%                  3.9%                  <= 15%
+quarter / workload     40.7%                 35.2%                 <= 40%
+=====================  ====================  ====================  ========
+
+::
+
+    run       window ns            cycles  internal switching   leakage  cells mW  sequential   combin.     clock macros mW
+    workload  10048.2-42040.8        3679    24.963    11.590    0.0100    36.562      21.057     7.976     7.529    20.604
+    idle      213.1-30531.7          3487     0.932     0.499    0.0096     1.441       0.385     0.017     1.039     0.002
+    quarter   27353.3-146305.9      13681     8.783     4.069    0.0101    12.862       6.977     2.504     3.381     1.924
+    PASS power_ratio: idle 3.9% and quarter 35.2% of workload standard-cell power (extracted parasitics, build/flow/14_final.def)
+
+At quarter rate the clock network fell from 4.60 to 3.38 mW. The trunk from
+``clk`` to the gates (0.99 mW) is still the same in all three runs and is
+most of the idle power.

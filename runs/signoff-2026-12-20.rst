@@ -72,3 +72,17 @@ typical corner (limit 150), static drop 0.07% (0.85 mV).
 Unchecked here: the kit's extra rules and density rules; the drop with the
 SoC's feed points, since the run fed each supply over all its TopMetal1 pin
 shapes; the kit's stricter antenna deck.
+
+Drop at the SoC's feed points
+-----------------------------
+
+With ``signoff/power_sources.toml`` included, the power and drop checks ran
+alone on the same final layout (``signoff run signoff/pierrot_fbd.toml
+--only power,ir --record``, 19:30)::
+
+    PASS  ir           2 of 2 items passed, 444 s
+            note: static, with ideal supplies: VDD at the 372 points of power.sources; VSS at the 384 points of power.sources
+    drop/VDD pass 0.073 % (at most 3), 0.876 mV at _23214_ (1679.63, 978.688)
+    drop/VSS pass 0.053583 % (at most 3), 0.643 mV at _23259_ (1668.11, 975.487)
+
+The whole run with this feed has not been repeated.
