@@ -90,7 +90,8 @@ corner. Every measurement passed.
 =====================  ====================  ====================  ========
 measurement            before (first route)  final layout          limit
 =====================  ====================  ====================  ========
-gated share            99.1%                 99.1%                 >= 90%
+gated share            99.1%                 99.1% (7,835 of       >= 90%
+                                             7,907 flops)
 scan shift             PASS                  PASS, 7,907 flops     --
 X after reset          PASS                  PASS                  --
 IR feed points         372 VDD, 384 VSS      372 VDD, 384 VSS      --
