@@ -22,8 +22,10 @@ At three lanes the floorplan derives a core of 2,379.84 x 1,190.70 um at 54%:
 590,032 um2 of cells, 115,309 um2 more for the scan twins of 7,944 flops,
 35,267 um2 (5%) for the cells that placement adds, and the macros. That is
 close to the planned 2,340 x 1,170 um, and it leaves 220 um between raster
-bank 0 and the tile buffer. Three lanes fit the planned floorplan, and only
-they reach the throughput goal, so the flow runs at three.
+bank 0 and the tile buffer. The count at three lanes, 28,901, lies nearer the
+planned 32,000 than the 22,481 of two lanes, so the plan's rule picks three.
+Three lanes also fit the planned floorplan, and only they reach the
+throughput goal, so the flow runs at three.
 
 The same trial on the RTL of commit bff4ac9 gave 23,203 cells (494,946 um2)
 at two lanes and 28,858 cells (591,066 um2) at three, with 7,017 and 7,976
