@@ -193,7 +193,10 @@ instance                 module              function
 =======================  ==================  ===================================
 
 The wrappers ``fbd_sram_256x64``, ``fbd_sram_512x64``, ``fbd_clock_gate`` and
-``fbd_reset_sync`` each hold one kit cell or a flop pair. The SRAM wrappers
+``fbd_reset_sync`` each hold one kit cell or a flop pair. Two small modules
+serve several units: ``fbd_queue``, a queue with a clock gate for each entry,
+in the tile buffer and the raster, and ``fbd_hadamard4``, the four-point
+butterfly of both transform passes. The SRAM wrappers
 name the kit macro instance ``u_sram`` and the clock gate wrapper names its
 cell ``u_cg``.
 
