@@ -86,3 +86,26 @@ alone on the same final layout (``signoff run signoff/pierrot_fbd.toml
     drop/VSS pass 0.053583 % (at most 3), 0.643 mV at _23259_ (1668.11, 975.487)
 
 The whole run with this feed has not been repeated.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` ran at 19:42 in a fresh clone of commit e063dcb, with an
+empty build folder and a bare environment, and took 32 minutes to its end.
+The synthesized netlist, the final netlist and the final DEF came out byte
+for byte equal to those of run ``route-l3-margin``. The whole run included
+the feed points of the integration notes and the record check::
+
+    PASS  ir           2 of 2 items passed, 930 s
+            note: static, with ideal supplies: VDD at the 372 points of power.sources; VSS at the 384 points of power.sources
+    PASS  drc          3 of 3 items passed, 1130 s
+    PASS  lvs          11 of 11 items passed, 1226 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pierrot_fbd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own measurements, the views and the clock report that the
+target runs next all passed, with the same figures as on the signed-off
+layout (idle 3.9%, quarter 35.2%, gated share 99.1%).
+
+Unchecked in both whole runs: the kit's extra rules and density rules, and
+the kit's stricter antenna deck.

@@ -15,3 +15,4 @@ route-l3,2026-12-20,3472869,GDS,0.684,0.000,0.121,192,0,807762,39752,sign-off ti
 route-l3-band,2026-12-20,741f2e0,GDS,0.083,0.000,0.108,,0,,,sign-off timer; Metal1 kept 1 um off the macros; drc passes (partial run drc structure routing); worst path reset recovery to u_raster.g_capture[0].data[94] on the RTL of 461b8d3
 route-l3-reset-hold,2026-12-20,741f2e0,GDS,-0.015,,0.126,,0,,,trial: reset tree held during repair; sign-off timer; dropped
 route-l3-margin,2026-12-20,75c1d02,GDS,0.361,0.000,0.131,139,0,798548,39285,whole sign-off SIGNOFF PASS (drc 0 markers without the extra and density rules); setup repair aims 0.35 ns past the target; router markers 0; antenna 0; overflow in global-route tracks over the cut capacity
+signoff-clean,2026-12-20,e063dcb,sign-off,0.361,0.000,0.131,139,0,798548,39285,make signoff from a clean checkout: SIGNOFF PASS 30 passed with the SoC feed points and the record check; netlist and DEF equal to route-l3-margin; own measurements pass

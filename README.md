@@ -13,23 +13,21 @@ center-stack display pipelines on a 128-bit AXI4-Stream output, up to
 
 ## Status
 
-The routed macro is signed off. The whole sign-off run on the final layout
-ended in `SIGNOFF PASS pierrot_fbd: 29 passed` (run of 18:58 on 2026-12-20,
-layout of run `route-l3-margin`, flow scripts of commit 385da3b, RTL of
-commit 56dbe59), and every measurement of the project's own passed on the
-same layout. The RTL is frozen at commit 56dbe59, whose cell area fixed the
-outline (specification, section Floorplan). The hand-off views are built by
-`make views` and have not yet been accepted by SoC integration.
+The routed macro is signed off. `make signoff` from a clean checkout of
+commit e063dcb rebuilt every result to GDS (netlist and DEF byte for byte
+equal to those of layout run `route-l3-margin`), and the whole sign-off run
+ended in `SIGNOFF PASS pierrot_fbd: 30 passed` on 2026-12-20, with the grid
+fed at the SoC's feed points of the integration notes. Every measurement of
+the project's own passed on the same layout. The RTL is frozen at commit
+56dbe59, whose cell area fixed the outline (specification, section
+Floorplan). The hand-off views are built by `make views` and have not yet
+been accepted by SoC integration.
 
 What is open or was not checked:
 
 - The kit's extra DRC rules and its density rules were not run
   (`[decks] extra_rules = false`, as the command allows above 10,000 cells),
   and neither was the kit's stricter antenna deck.
-- The whole run fed the grid over all its TopMetal1 pins. The drop at the
-  SoC's feed points of the integration notes was measured afterwards by the
-  power and drop checks alone (0.073% on VDD); the whole run has not been
-  repeated with that feed.
 - Five mutants survive the testbench; each is listed with its reason in the
   verification description.
 - The clock arrival spreads by 0.59 ns between gated branches, and the
@@ -48,8 +46,9 @@ What is open or was not checked:
 
 ## Targets and results
 
-Figures from the whole sign-off run and the measurements named in the
-status above, unless a row says otherwise.
+Figures from the clean-checkout sign-off run and the measurements named in
+the status above (run record Sign-off of the first routed layout, section
+Rebuild from a clean checkout).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -60,7 +59,7 @@ status above, unless a row says otherwise.
 | port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port skew 0.47 ns | sign-off, `sdc`, `clocks` |
 | throughput | at least 12,000 samples per 1,000 cycles | 12,521 | testbench `test=workload` |
 | starting utilization | 54% | 53.97% at the floorplan, 55.6% routed | floorplan log, sign-off `placement` |
-| static IR drop | at most 3% per rail | VDD 0.073%, VSS 0.054% at the SoC's feed points | sign-off `ir`, run alone (record Sign-off of the first routed layout) |
+| static IR drop | at most 3% per rail | VDD 0.073%, VSS 0.054% at the SoC's feed points | sign-off `ir` |
 | idle power | at most 15% of full load | 3.9% | `make measure` (record Measurements on the final layout) |
 | quarter-rate power | at most 40% of full load | 35.2% | `make measure` |
 | gated flops | at least 90% | 99.1% (7,835 of 7,907 flops) | `make measure` |
