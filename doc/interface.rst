@@ -112,7 +112,7 @@ scan lie on the north edge near its centre.
    * - ``rst_n``
      - in
      - 1
-     - asynchronous reset, active low
+     - reset, active low, asynchronous to ``clk``
    * - ``scan_en``
      - in
      - 1
@@ -178,7 +178,8 @@ effect on the configuration is as follows.
      - none
      - ``m_pix_tdest`` of the frame that the packet starts
 
-The pitch is not checked against W. A pitch below ``2W`` makes tile rows
+A ``FRAME`` packet is rejected until ``GEOMETRY`` and ``BASES`` have both
+been accepted since reset. The pitch is not checked against W. A pitch below ``2W`` makes tile rows
 overlap in DRAM, which the block reads as given.
 
 Outcomes where requests meet
@@ -217,19 +218,35 @@ Outcomes where requests meet
    * - a transfer in the first cycle after reset
      - the word is taken as soon as ``s_cmd_tready`` rises, and is parsed if
        it carries ``s_cmd_tuser``
+   * - ``FRAME`` after reset, before ``GEOMETRY`` or ``BASES``
+     - the packet is rejected and sets the pending error, no frame starts and
+       the command port stays ready for the missing packets
+   * - ``rst_n`` falls while a beat is offered on a port
+     - the transfers at the first two rising edges that follow are completed
+       as usual on both sides, and the block drops what they carried when
+       its reset is applied
 
 Reset
 -----
 
-``rst_n`` resets the whole block, which has one clock domain. While it is
-low, ``s_cmd_tready``, ``m_axi_rready``, ``m_axi_arvalid`` and
-``m_pix_tvalid`` are low, so no port takes a transfer. The configuration
-returns to its reset values, the pending error is cleared and any frame in
-progress is abandoned with no further output beats.
+``rst_n`` resets the whole block, which has one clock domain. The block
+synchronizes both edges of ``rst_n`` to ``clk``, so its outputs change only
+after a rising edge of ``clk``, within their output budgets. The transfers
+at the first rising edge that samples ``rst_n`` low and at the edge after it
+are ordinary. From the next edge on, ``s_cmd_tready``,
+``m_axi_rready``, ``m_axi_arvalid`` and ``m_pix_tvalid`` are low until the
+reset ends, so no port takes a transfer. The configuration returns to its
+reset values, the pending error is cleared and any frame in progress is
+abandoned with no further output beats. The exact cycles are given in the
+specification's section Reset.
 
 Integration notes
 -----------------
 
+* ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at
+  least three rising edges of ``clk`` at power-up. The outputs are unknown
+  until then. A shorter low pulse later resets the whole block if one rising
+  edge samples it, and has no effect otherwise.
 * The memory fabric's read port toward the block must be reset by the same
   ``rst_n``. A beat of a read issued before a reset would otherwise be taken
   as data of the next frame.

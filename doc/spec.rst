@@ -402,8 +402,9 @@ opcode   name          length  payload and checks
                                ``1 + c div 4``, with ``w[c]`` in bits 3:0,
                                ``s[c]`` in bits 6:4 and bit 7 zero. Every
                                ``w[c]`` is at most 8 and their sum at most 56.
-0x04     ``FRAME``     1       header bit 16: ``m_pix_tdest``. Geometry has
-                               been loaded (W is not 0).
+0x04     ``FRAME``     1       header bit 16: ``m_pix_tdest``. A ``GEOMETRY``
+                               packet (W is not 0) and a ``BASES`` packet
+                               have been accepted since reset.
 =======  ============  ======  ================================================
 
 A packet is rejected when its opcode is unknown, its length field is not the
@@ -416,7 +417,11 @@ packet. A word with ``s_cmd_tuser`` inside a packet both rejects the open
 packet and starts the next one. If that word is itself a bad header,
 ``packet_error`` is raised twice. A word without ``s_cmd_tuser`` while no packet is open
 is dropped without an error. An accepted packet takes effect as a whole after
-its last word.
+its last word. A ``FRAME`` packet before ``GEOMETRY`` and ``BASES``
+have both been accepted since reset is rejected like any other failed check.
+No frame starts, the command port stays ready and the missing packets can
+follow, so a block reset alone behind a running sequencer cannot start a frame
+of zero tiles or read from address 0.
 
 The parser takes no word while a frame is in progress, from the accepted
 ``FRAME`` packet until the cycle after that frame's last beat has left. It
@@ -427,21 +432,51 @@ profiles therefore never change under a frame.
 Reset
 -----
 
-The block has one clock domain and one reset. ``rst_n`` is asserted
-asynchronously and released through ``fbd_reset_sync``, two flops, which
-``test_mode`` bypasses. While the reset is asserted, ``s_cmd_tready``,
-``m_axi_rready``, ``m_axi_arvalid`` and ``m_pix_tvalid`` are low, so no port
-takes a transfer.
+The block has one clock domain and one reset input. ``rst_n`` is
+asynchronous to ``clk``, and ``fbd_reset_sync`` passes both its fall and its
+rise through two flops clocked by ``clk``. The internal reset therefore
+changes only just after a rising edge of ``clk``, and ``clk`` must run while
+``rst_n`` is low. ``test_mode`` bypasses the synchronizer, so that in test the
+reset reaches every flop directly.
+
+In mode ``func`` the reset follows the rising edges of ``clk`` that sample
+``rst_n``. Edge E1 is the first edge to sample ``rst_n`` low and edge R1 the
+first edge after it to sample ``rst_n`` high.
+
+=======================================  ========================================
+event                                    time
+=======================================  ========================================
+internal reset asserted                  just after edge E1 + 1
+handshake outputs low at the ports       at every edge from E1 + 2 until the
+                                         internal reset is released
+internal reset released                  just after edge R1 + 1
+=======================================  ========================================
+
+A low pulse of ``rst_n`` that no rising edge samples has no effect. A pulse
+that one edge samples resets the whole block for at least one cycle. The
+transfers at edges E1 and E1 + 1 are ordinary transfers on both sides, and
+what they carried into the block is lost with the rest of its state.
+
+The internal reset clears the flops through their asynchronous clear pins.
+Its paths from the synchronizer through those pins to the output ports are
+timed like any register output, against the output budgets in the same
+cycle. Every output port therefore changes only after a rising edge of
+``clk`` and settles within its budget, and a neighbour sampling at edge
+E1 + 2 sees the reset values. From edge E1 + 2 until the internal reset is
+released, ``s_cmd_tready``, ``m_axi_rready``, ``m_axi_arvalid`` and
+``m_pix_tvalid`` are low, so no port takes a transfer while the logic behind
+it is in reset. After power-up the outputs are unknown until the internal
+reset is first asserted.
 
 A reset ends every frame, empties the tile buffer, frees both banks, clears
 the pending error and returns the configuration to its reset values: W, H,
-bases and pitch 0 and every profile entry 0. Reads that were outstanding are
-forgotten. The memory fabric's port must be reset with ``rst_n``, so that no
-beat of an earlier read arrives afterwards. After reset the parser drops
-words until a word with ``s_cmd_tuser``, so a reset in the middle of a packet
-cannot turn the packet's remainder into a command. A word offered in the
-first cycle after the reset is released is taken as soon as
-``s_cmd_tready`` rises.
+bases and pitch 0, no ``BASES`` packet loaded and every profile entry 0.
+Reads that were outstanding are forgotten. The memory fabric's port must be
+reset with ``rst_n``, so that no beat of an earlier read arrives afterwards.
+After reset the parser drops words until a word with ``s_cmd_tuser``, so a
+reset in the middle of a packet cannot turn the packet's remainder into a
+command. A word offered in the first cycle after the reset is released is
+taken as soon as ``s_cmd_tready`` rises.
 
 Clocking and test
 -----------------
@@ -450,7 +485,7 @@ Clocking and test
 name           use
 =============  =================================================================
 ``clk``        the only clock, 8.695 ns in mode ``func`` and 40 ns in ``shift``
-``rst_n``      asynchronous reset, active low
+``rst_n``      reset, active low, asynchronous to ``clk`` and synchronized on both edges
 ``scan_en``    scan shift enable, 0 in ``func`` and 1 in ``shift``
 ``test_mode``  bypasses the reset synchronizer, 0 in ``func`` and 1 in ``shift``
 ``scan_in``    eight scan chain inputs
