@@ -413,6 +413,7 @@ class CommandParser:
     def reset(self):
         self.width = self.height = 0
         self.luma_base = self.chroma_base = self.pitch = 0
+        self.bases_loaded = False
         self.profiles = reset_profiles()
         self.pending_error = False
         self.words = []
@@ -459,13 +460,14 @@ class CommandParser:
             if any(word & 0x1F for word in words[1:]):
                 return False
             self.luma_base, self.chroma_base, self.pitch = words[1:]
+            self.bases_loaded = True
         elif opcode == OPCODE_PROFILE:
             profile = Profile.from_payload(words[1:])
             if any((word >> (8 * n + 7)) & 1 for word in words[1:] for n in range(4)) or not profile.valid():
                 return False
             self.profiles[argument] = profile
         elif opcode == OPCODE_FRAME:
-            if self.width == 0:
+            if self.width == 0 or not self.bases_loaded:
                 return False
             config = FrameConfig(self.width, self.height, self.luma_base, self.chroma_base, self.pitch, argument & 1)
             self.frames.append((config, [Profile(list(p.widths), list(p.shifts)) for p in self.profiles],

@@ -165,6 +165,7 @@ module fbd_cmd (
   logic       reject_header;
   logic       accept_body;
   logic       accept_frame;
+  logic       bases_loaded;
   logic       enter_body;
   logic       leave_body;
 
@@ -203,7 +204,7 @@ module fbd_cmd (
         if (!head_known || (head_length != expected_length) || (head_single != word_last)) begin
           reject_header = 1'b1;
         end else if (head_single) begin
-          accept_frame = cfg_tiles != 7'd0;
+          accept_frame = (cfg_tiles != 7'd0) && bases_loaded;
           reject_header = !accept_frame;
         end else begin
           enter_body = 1'b1;
@@ -275,6 +276,7 @@ module fbd_cmd (
       s_cmd_tready <= 1'b0;
       commit_geometry <= 1'b0;
       commit_bases <= 1'b0;
+      bases_loaded <= 1'b0;
       commit_profile <= '0;
     end else begin
       frame_start <= accept_frame;
@@ -285,6 +287,9 @@ module fbd_cmd (
       s_cmd_tready <= !frame_busy_next && !(take && s_cmd_tlast);
       commit_geometry <= accept_body && (opcode == OPCODE_GEOMETRY);
       commit_bases <= accept_body && (opcode == OPCODE_BASES);
+      if (commit_bases) begin
+        bases_loaded <= 1'b1;
+      end
       for (int p = 0; p < 8; p++) begin
         commit_profile[p] <= accept_body && opcode_profile && (profile_index == 3'(p));
       end

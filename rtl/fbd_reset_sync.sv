@@ -5,17 +5,14 @@ module fbd_reset_sync (
   output logic rst_n_sync
 );
 
+  // both edges of rst_n pass the two stages, so the internal reset only
+  // changes after a clock edge and the ports never clear in mid-cycle
   logic stage_first;
   logic stage_second;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage_first <= 1'b0;
-      stage_second <= 1'b0;
-    end else begin
-      stage_first <= 1'b1;
-      stage_second <= stage_first;
-    end
+  always_ff @(posedge clk) begin
+    stage_first <= rst_n;
+    stage_second <= stage_first;
   end
 
   assign rst_n_sync = test_mode ? rst_n : stage_second;

@@ -90,6 +90,11 @@ module xprop;
     return found;
   endfunction
 
+  int edges_in_reset = 0;
+
+  always @(posedge clk)
+    if (!rst_n) edges_in_reset++;
+
   initial run();
 
   task automatic run();
@@ -100,9 +105,12 @@ module xprop;
 
     void'($value$plusargs("design=%s", label));
 
-    // reset from the first instant, the design's state unknown
+    // reset from the first instant, the design's state unknown; the synchronized
+    // reset is applied after the second rising edge, so the handshakes are judged
+    // from the falling edge after it
     for (int cycle = 0; cycle < RESET_CYCLES; cycle++) begin
       @(negedge clk);
+      if (edges_in_reset < 2) continue;
       found = handshakes_low();
       if (found != "") begin
         faults++;

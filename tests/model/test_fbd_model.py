@@ -261,6 +261,22 @@ def test_frame_without_geometry_rejected():
     assert parser.rejected == 1 and not parser.frames
 
 
+def test_frame_needs_geometry_and_bases_since_reset():
+    parser = fbd.CommandParser()
+    take(parser, good_setup() + fbd.frame_packet(0))
+    assert len(parser.frames) == 1
+    # a reset of the block alone, then the sequencer's ordinary frame start
+    parser.reset()
+    take(parser, fbd.frame_packet(0))
+    take(parser, fbd.geometry_packet(32, 8) + fbd.frame_packet(0))
+    assert parser.rejected == 2 and not parser.frames
+    parser.reset()
+    take(parser, fbd.bases_packet(0, 0, 0x40) + fbd.frame_packet(1))
+    assert parser.rejected == 1 and not parser.frames
+    take(parser, fbd.geometry_packet(32, 8) + fbd.frame_packet(1))
+    assert len(parser.frames) == 1 and parser.frames[0][2]
+
+
 def test_words_dropped_until_tuser():
     parser = fbd.CommandParser()
     # a packet's remainder after reset looks like a GEOMETRY packet but carries no tuser

@@ -328,8 +328,18 @@ module tb_cmd;
       failures++;
     end
 
-    // a frame holds off the next packet until its last beat
+    // geometry alone after reset does not start a frame
     send_packet('{header(1, 2, 0), geometry_word(64, 8)});
+    send_packet('{header(4, 1, 1)});
+    settle();
+    expect_errors(1, "frame without bases");
+    if (frames_seen != 0 || frame_busy || !s_cmd_tready) begin
+      $display("FAIL: frame without bases started or port held");
+      failures++;
+    end
+
+    // a frame holds off the next packet until its last beat
+    send_packet('{header(2, 4, 0), 32'h0000_0000, 32'h0000_0000, 32'h0000_0000});
     send_packet('{header(4, 1, 1)});
     settle();
     if (frames_seen != 1 || !frame_busy || !cfg_dest) begin

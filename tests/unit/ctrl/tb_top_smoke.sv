@@ -362,6 +362,8 @@ module tb_top_smoke #(
       @(negedge clk);
       s_cmd_tvalid = 1'b0;
       rst_n = 1'b0;
+      // two edges pass before the internal reset, and its outputs are low from the third
+      repeat (2) @(posedge clk);
       repeat (3) begin
         @(posedge clk);
         if (m_pix_tvalid || m_axi_arvalid || m_axi_rready || s_cmd_tready) begin
