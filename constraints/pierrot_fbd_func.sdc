@@ -28,9 +28,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # reset
-# rst_n is asynchronous and reaches only the synchronizer here. Its delay is given as 0 so that the port
-# counts as constrained; the maximum delay then bounds the assertion path, and the hold check is dropped
-# because the two synchronizer stages absorb any arrival.
+# rst_n is asynchronous and reaches only the synchronizer's first stage here. Its delay is given as 0 so
+# that the port counts as constrained; the maximum delay then bounds the wire across the block to that
+# stage, and the hold check is dropped because the two stages absorb any arrival.
 set reset_input [get_ports rst_n]
 set_input_delay {*}$outside 0.0 $reset_input
 set_max_delay 4.0 -ignore_clock_latency -from $reset_input

@@ -2,6 +2,142 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 5_scan_stitch
 
+# reset branch of the output registers
+# The reset is applied just after a clock edge and clears the registers that drive the output ports
+# through their clear pins, so it must reach them within the output budgets. Those registers get a
+# branch of their own, a tree along the south band, while the other registers stay on the main reset
+# net, which only has to meet recovery.
+proc output_register {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm RESET_B] ne "NULL"} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc pin_name {iterm} {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reset_pins {}
+set reset_net ""
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    set register [output_register [$bterm getNet]]
+    if {$register eq ""} continue
+    set pin [$register findITerm RESET_B]
+    if {$reset_net eq ""} {
+        set reset_net [$pin getNet]
+    } elseif {[$pin getNet] ne $reset_net} {
+        error "output register [$register getName] is not on the reset net [$reset_net getName]"
+    }
+    dict set reset_pins [$register getName] [list [lindex [$register getLocation] 0] [$register getLocation] $pin]
+}
+set reset_pins [dict values $reset_pins]
+if {[llength $reset_pins] < 150} {
+    error "only [llength $reset_pins] output registers found for the reset branch"
+}
+
+# The synchronizer's two stages and its test bypass move to the middle of the output registers, just
+# above the south band, so that the branch starts where its loads are. rst_n crosses the block to the
+# first stage instead, within the maximum delay that the constraints give it.
+set bypass [driver_of $reset_net]
+set second ""
+foreach iterm [$bypass getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [driver_of [$iterm getNet]]
+        if {$source ne "" && [$source findITerm RESET_B] ne "NULL"} {
+            set second $source
+        }
+    }
+}
+if {$second eq ""} {
+    error "no synchronizer stage drives [$bypass getName]"
+}
+set first [driver_of [[$second findITerm D] getNet]]
+set band_top 0
+set centre 0
+foreach load $reset_pins {
+    lassign [lindex $load 1] load_x load_y
+    set band_top [expr {max($band_top, $load_y)}]
+    set centre [expr {$centre + $load_x}]
+}
+set centre [expr {$centre / [llength $reset_pins]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x $centre
+foreach cell [list $first $second $bypass] {
+    $cell setLocation $x [expr {$band_top + 2 * $row_height}]
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
+}
+puts "placed: reset synchronizer [$first getName], [$second getName] and [$bypass getName] moved to\
+    ([expr {$centre / $dbu}], [expr {($band_top + 2 * $row_height) / $dbu}])"
+
+# Each level takes the loads in x order, eight to a buffer placed at their centre, up to one root
+# buffer. A buffer for the other registers then takes the main net, so the bypass drives only the two
+# roots. The branch stays out of the repair below, which would rebuild it as a chain of repeaters.
+set branch_cells {}
+set branch_nets {}
+proc buffer_loads {loads name cell} {
+    global block dbu branch_cells branch_nets
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [lindex $load 1] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set x [expr {round(double($x) / [llength $loads])}]
+    set y [expr {round(double($y) / [llength $loads]) + 10 * $dbu}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {pin_name [lindex $load 2]}] \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name $name -net_name $name]
+    set buffer [$block findInst [get_full_name $buffer]]
+    lappend branch_cells $buffer
+    lappend branch_nets [[$buffer findITerm X] getNet]
+    return [list $x [list $x $y] [$buffer findITerm A]]
+}
+
+set level 0
+set cell sg13g2_buf_8
+set loads [lsort -integer -index 0 $reset_pins]
+while {[llength $loads] > 1} {
+    set next {}
+    for {set first_load 0} {$first_load < [llength $loads]} {incr first_load 8} {
+        lappend next [buffer_loads [lrange $loads $first_load [expr {$first_load + 7}]] reset_ports_$level $cell]
+    }
+    set loads $next
+    set cell sg13g2_buf_16
+    incr level
+}
+set branch_root [lindex $loads 0 2]
+
+set main_pins {}
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $branch_root} {
+        lappend main_pins [pin_name $iterm]
+    }
+}
+lassign [$bypass getLocation] bypass_x bypass_y
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $main_pins -location [list [expr {double($bypass_x) / $dbu}] \
+    [expr {double($bypass_y) / $dbu + 5}]] -buffer_name reset_main -net_name reset_main
+lappend branch_nets $reset_net
+puts "placed: [llength $reset_pins] output registers on a reset branch of $level levels"
+
+set_dont_touch [get_cells [lmap cell $branch_cells {$cell getName}]]
+set_dont_touch [get_nets [lmap net $branch_nets {$net getName}]]
+
 # port buffers
 # buffer_ports leaves out the inputs under case analysis, which get theirs by hand.
 buffer_ports
@@ -18,6 +154,8 @@ foreach port {scan_en test_mode} {
 # The repair also builds the buffer trees of scan_en and the reset.
 estimate_parasitics -placement
 repair_design
+unset_dont_touch [get_cells [lmap cell $branch_cells {$cell getName}]]
+unset_dont_touch [get_nets [lmap net $branch_nets {$net getName}]]
 detailed_placement
 check_placement -verbose
 

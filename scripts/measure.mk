@@ -20,7 +20,7 @@ KIT_LEFS := $(addprefix $(KIT_VIEWS)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
     RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 TYPICAL_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.lib,$(MEMORY_LIBS))
 BENCH_FILES := tb/fbd_tb_pkg.sv tb/fbd_axi_memory.sv tb/pierrot_fbd_tb.sv
-MEASURE_CHECKS := gated-share scan-shift xprop ir-sources power-ratio
+MEASURE_CHECKS := gated-share scan-shift xprop ir-sources power-ratio reset-timing
 
 .PHONY: measure measure-bad-inputs $(MEASURE_CHECKS)
 
@@ -75,6 +75,19 @@ ir-sources:
 	@MEASURE_DEF=$(MEASURE_DEF) MEASURE_LEFS="$(KIT_LEFS)" MEASURE_SOURCES=$(POWER_SOURCES) \
 	    $(LAYOUT_QUERY) scripts/ir_sources.tcl > $(MEASURE_LOGS)/ir_sources.log 2>&1; \
 	    $(call verdict,ir_sources,$(MEASURE_LOGS)/ir_sources.log)
+
+# reset through the clear pins to the output ports, slow corner for the budget and fast for hold
+CORNER_LIBS_slow := $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MEMORY_LIBS))
+CORNER_LIBS_fast := $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(MEMORY_LIBS))
+reset-timing: $(CORNER_LIBS_slow) $(CORNER_LIBS_fast)
+	@mkdir -p $(MEASURE_LOGS)
+	@for corner in slow fast; do \
+	    libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
+	    MEASURE_DEF=$(MEASURE_DEF) MEASURE_SPEF=$(MEASURE_SPEF) MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$$libs" \
+	        MEASURE_SDC=$(SDC_FUNC) MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_CORNER=$$corner \
+	        $(LAYOUT_QUERY) scripts/reset_timing.tcl > $(MEASURE_LOGS)/reset_timing_$$corner.log 2>&1; \
+	    $(call verdict,reset_timing,$(MEASURE_LOGS)/reset_timing_$$corner.log) || exit 1; \
+	done
 
 # power ratios
 # Each run of the bench simulates the netlist and dumps the cells' pins over its window only.
