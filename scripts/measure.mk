@@ -11,6 +11,7 @@ MEASURE_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 MEASURE_DIR ?= $(BUILD)/measure
 MEASURE_LOGS ?= $(MEASURE_DIR)/logs
 POWER_SOURCES ?= signoff/power_sources.toml
+MEASURE_SDC ?= $(SDC_FUNC)
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -84,7 +85,7 @@ reset-timing: $(CORNER_LIBS_slow) $(CORNER_LIBS_fast)
 	@for corner in slow fast; do \
 	    libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
 	    MEASURE_DEF=$(MEASURE_DEF) MEASURE_SPEF=$(MEASURE_SPEF) MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$$libs" \
-	        MEASURE_SDC=$(SDC_FUNC) MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_CORNER=$$corner \
+	        MEASURE_SDC=$(MEASURE_SDC) MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_CORNER=$$corner \
 	        $(LAYOUT_QUERY) scripts/reset_timing.tcl > $(MEASURE_LOGS)/reset_timing_$$corner.log 2>&1; \
 	    $(call verdict,reset_timing,$(MEASURE_LOGS)/reset_timing_$$corner.log) || exit 1; \
 	done

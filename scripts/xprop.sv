@@ -136,7 +136,7 @@ module xprop;
       $display("FAIL xprop: %0d faults: handshakes not low in reset or controls unknown after it, %s", faults, label);
       $error("xprop");
     end else
-      $display("PASS xprop: handshakes low through %0d reset cycles; handshakes, markers and fixed read fields known from %0d to %0d cycles after release, %s",
+      $display("PASS xprop: handshakes low from the third to the %0dth edge of reset; handshakes, markers and fixed read fields known from %0d to %0d cycles after release, %s",
                RESET_CYCLES, SETTLE_CYCLES, RUN_CYCLES, label);
     $finish;
   endtask
