@@ -21,7 +21,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) 
     FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
 export MEMORY_VIEWS
 
-.PHONY: all synth synth-lanes place route gds clock-report views signoff signoff-quick flow-ci equivalence early check-floorplan check-bad-inputs clean FORCE
+.PHONY: all synth synth-lanes place route gds clock-report views signoff signoff-quick flow-ci equivalence equivalence-final early check-floorplan check-bad-inputs clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -187,8 +187,13 @@ EQ_DIR := $(BUILD)/equivalence
 equivalence: $(PLACED).v
 	$(call EQUIVALENCE,$(PLACED).v,$(EQ_DIR),$(SYNTH_DIR))
 
+# equivalence of the final netlist with the RTL, after the tree, repairs, scan stitching and the ECO
+EQ_FINAL_DIR := $(BUILD)/equivalence_final
+equivalence-final: $(FINAL).v
+	$(call EQUIVALENCE,$(FINAL).v,$(EQ_FINAL_DIR),$(SYNTH_DIR))
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KEYS) $(EQ_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(KEYS) $(EQ_DIR) $(EQ_FINAL_DIR)
 
 # continuous integration
 # The model tests, the bench with its coverage and mutants, and the flow through placement with the checks that hold
