@@ -86,7 +86,8 @@ puts "placed: reset synchronizer [$first getName], [$second getName] and [$bypas
 
 # Each level takes the loads in x order, eight to a buffer placed at their centre, up to one root
 # buffer. A buffer for the other registers then takes the main net, so the bypass drives only the two
-# roots. The branch stays out of the repair below, which would rebuild it as a chain of repeaters.
+# roots. The branch stays out of this and every later repair, which would rebuild it as a chain of
+# repeaters and lose 1.3 ns on it.
 set branch_cells {}
 set branch_nets {}
 proc buffer_loads {loads name cell} {
@@ -154,8 +155,6 @@ foreach port {scan_en test_mode} {
 # The repair also builds the buffer trees of scan_en and the reset.
 estimate_parasitics -placement
 repair_design
-unset_dont_touch [get_cells [lmap cell $branch_cells {$cell getName}]]
-unset_dont_touch [get_nets [lmap net $branch_nets {$net getName}]]
 detailed_placement
 check_placement -verbose
 
