@@ -31,7 +31,7 @@ reason = "scan flops are swapped in and stitched into eight chains after the fir
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asynchronous reset, asserted at once and released through the two-flop synchronizer"
+reason = "asynchronous reset, asserted and released through the two-flop synchronizer"
 
 [[timing.port]]
 name = "*"
