@@ -6,7 +6,9 @@ by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, clock and power
 plans, and the design's own hazards. Each finding below was shown with a
 failing case. DR-11 and DR-12 come from the review of the clock gating
-change that the first routed power measurement called for. Severity S is serious and M minor. The fixes are part of the
+change that the first routed power measurement called for, and DR-13 and
+DR-14 from a second reading of the plan's reset and command rules against a
+reset of the block alone. Severity S is serious and M minor. The fixes are part of the
 specification.
 
 .. list-table::
@@ -121,6 +123,35 @@ specification.
      - The exception is stated in the specification, with the port's input
        budget on the enable and more than 3 ns left at the clock gate.
      - the gating items of sign-off's slack check in both modes and corners
+   * - DR-13
+     - S
+     - ``rst_n`` fell at any point of the cycle and cleared the port
+       registers at once. With the display pipeline and the sequencer still
+       running, ``m_pix_tvalid`` or ``s_cmd_tready`` could fall just as a
+       neighbour sampled it, so part of its logic saw a transfer and part did
+       not. No timing check saw it, because the clear-to-output path had no
+       clock, and a zero-delay simulation passed.
+     - Both edges of ``rst_n`` pass the two-flop synchronizer, so the outputs
+       change only after a clock edge, and ``clk`` runs during reset. The
+       output registers hang on a reset branch of their own, and the reset's
+       way through their clear pins to the ports is timed against the output
+       budgets at both corners.
+     - the bench's check that every output changes only at a rising edge, the
+       run ``test=reset_phase``, and ``make reset-timing`` on the final layout
+       (it fails by 9.58 ns on the previous layout)
+   * - DR-14
+     - S
+     - After a reset of the block alone, an ordinary ``FRAME`` packet from the
+       running sequencer found W = H = 0 and the bases at 0. The plan's only
+       frame-start check was that geometry had been loaded, and nothing
+       required the bases, so a frame could start from address 0 with
+       configuration that the sequencer never sent.
+     - ``FRAME`` is rejected until ``GEOMETRY`` and ``BASES`` have both been
+       accepted since reset. The rejection sets the pending error, and the
+       command port stays ready for the missing packets. Geometry outside its
+       limits and bases or pitch off the 32-byte grid were already rejected.
+     - the model's test of a frame start after reset, the parser's unit
+       bench and the run ``test=config``
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full

@@ -606,6 +606,15 @@ The clock enters at the north centre and runs down a trunk in the centre,
 with branches into each macro channel and the lane region. Clock gates sit
 beside their registers.
 
+The reset synchronizer sits at the middle of the output registers, just
+above the south band, and ``rst_n`` crosses the block from its north pin to
+the first stage within 4 ns. The synchronized reset splits there into two
+buffer trees. A tree of three levels, eight loads to a buffer, feeds the
+clear pins of the registers that drive the output ports, so that the reset
+reaches the ports within their budgets in the cycle in which it is applied.
+The main tree feeds every other register and has only to meet recovery
+before the next edge.
+
 Power
 -----
 
