@@ -71,6 +71,17 @@ the design description.
      - reset pulses shorter than a clock period and resets during decoding,
        with the reset synchronizer bypassed
      - DR-8
+   * - ``test=reset_phase``
+     - ``rst_n`` falls and rises at random phases of the clock cycle, 1 ps
+       after and 1 ps before an edge too, while beats leave on ``m_pix`` with
+       and without back-pressure, a command word is offered or taken, reads
+       are outstanding and their beats arrive, or a read address is taken;
+       pulses that no edge samples (no effect), that one edge samples and
+       that up to six edges sample; the transfers at edges E1 and E1 + 1
+       checked as usual; a command word, ``m_pix_tready`` and
+       ``m_axi_arready`` offered in the first cycle after each release; fails
+       when a case is not reached
+     - DR-5, DR-8
 
 The workload gives 12,521 samples per 1,000 cycles, against the ideal 12,522
 of the specification's Throughput section (``make function``, commit 1f98159).
