@@ -54,7 +54,8 @@
       "+test=fullrate +seed=8",
       "+test=mixed +seed=9",
       "+test=pulses +seed=10 +test_mode=1",
-      "+test=reset_phase +seed=11"
+      "+test=reset_phase +seed=11",
+      "+test=config +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -82,6 +82,15 @@ the design description.
        ``m_axi_arready`` offered in the first cycle after each release; fails
        when a case is not reached
      - DR-5, DR-8
+   * - ``test=config``
+     - after a reset of the block alone, a ``FRAME`` is rejected until
+       ``GEOMETRY`` and ``BASES`` have both been accepted again, in either
+       order: alone, after ``PROFILE`` and ``GEOMETRY``, after ``BASES``,
+       after a reset between ``GEOMETRY`` and ``BASES``, after a rejected
+       ``BASES``; each rejected ``FRAME`` leaves ``s_cmd_tready`` high again
+       within 8 cycles and starts no read and no output; the frame that
+       follows is decoded bit-exactly with ``m_pix_tuser[2]`` on its last beat
+     -
 
 The workload gives 12,521 samples per 1,000 cycles, against the ideal 12,522
 of the specification's Throughput section (``make function``, commit 1f98159).
