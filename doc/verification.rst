@@ -20,8 +20,15 @@ output checker. Every output beat is compared on ``tdata``, ``tlast``,
 no burst past a row end or across 4 KB, fixed attributes), the AXI stability
 rules, the handshake outputs in and after reset, that no command word is taken
 during a frame, that no beat arrives while no read is outstanding, and that
-nothing moves in the idle cycles after the last frame. The runs are those of
-the design description.
+nothing moves in the idle cycles after the last frame. In mode ``func`` the
+bench derives the internal reset from ``rst_n`` as the specification's Reset
+section fixes it (two flops on ``clk`` in both directions): the transfers at
+edges E1 and E1 + 1 are checked like any other, the reference model and the
+memory's port are reset just after edge E1 + 1, the handshake outputs must be
+low from edge E1 + 2 to R1 + 1 and still at R1 + 2, where their flops are
+first clocked out of reset, and every output port may change only in the
+time step of a rising edge of ``clk``. With ``test_mode`` the reset acts
+directly. The runs are those of the design description.
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +105,20 @@ of the specification's Throughput section (``make function``, commit 1f98159).
 Each check of the testbench was seen to fail on a bad input: a flipped data
 bit, a forced ``tuser[2]``, a forced OKAY response, a forced ``s_cmd_tuser``,
 a missing reset, a 600-cycle output stall (figure 11,119), a wrong rounding in
-the bench's decoder, a memory that keeps reads over a reset, and a narrowed
-4 KB check. A 200-cycle output stall lowers the figure only to 12,307, so the
-rate floor does not catch short stalls.
+the bench's decoder, a memory that keeps reads over a reset, a narrowed
+4 KB check, a reset that asserts at the fall of ``rst_n`` (the RTL before the
+reset synchronizer change: the edge check fails ``test=reset``,
+``test=mixed``, ``test=reset_phase`` and ``test=config`` in Verilator and
+every run in mode ``func`` in Poppy, where the outputs leave X at 1 ns) and a
+parser that accepts a ``FRAME`` without ``BASES`` (the same RTL,
+``test=config``). Four variants of the new synchronizer fail too: three flops
+(the check in reset, in ``test=reset``, ``test=mixed``, ``test=reset_phase``
+and ``test=config``), assertion after E1 (the stability check at E1 + 1, in
+``test=reset_phase`` and ``test=mixed``), release after R1 (the check in
+reset, in ``test=reset_phase``, ``test=mixed`` and ``test=config``) and one
+flop in both directions (the check at R1 + 2, every run in mode ``func``). A
+200-cycle output stall lowers the figure only to 12,307, so the rate floor
+does not catch short stalls.
 
 Unit benches
 ------------
