@@ -88,7 +88,7 @@ directly. The runs are those of the design description.
        checked as usual; a command word, ``m_pix_tready`` and
        ``m_axi_arready`` offered in the first cycle after each release; fails
        when a case is not reached
-     - DR-5, DR-8
+     - DR-5, DR-8, DR-13
    * - ``test=config``
      - after a reset of the block alone, a ``FRAME`` is rejected until
        ``GEOMETRY`` and ``BASES`` have both been accepted again, in either
@@ -97,7 +97,7 @@ directly. The runs are those of the design description.
        ``BASES``; each rejected ``FRAME`` leaves ``s_cmd_tready`` high again
        within 8 cycles and starts no read and no output; the frame that
        follows is decoded bit-exactly with ``m_pix_tuser[2]`` on its last beat
-     -
+     - DR-14
 
 The workload gives 12,521 samples per 1,000 cycles, against the ideal 12,522
 of the specification's Throughput section (``make function``, commit 1f98159).
@@ -109,7 +109,8 @@ the bench's decoder, a memory that keeps reads over a reset, a narrowed
 4 KB check, a reset that asserts at the fall of ``rst_n`` (the RTL before the
 reset synchronizer change: the edge check fails ``test=reset``,
 ``test=mixed``, ``test=reset_phase`` and ``test=config`` in Verilator and
-every run in mode ``func`` in Poppy, where the outputs leave X at 1 ns) and a
+every run in mode ``func`` in the four-state simulator, where the outputs
+leave X at 1 ns) and a
 parser that accepts a ``FRAME`` without ``BASES`` (the same RTL,
 ``test=config``). Four variants of the new synchronizer fail too: three flops
 (the check in reset, in ``test=reset``, ``test=mixed``, ``test=reset_phase``
@@ -164,3 +165,25 @@ Thirty seeds of the ``test=pulses`` run were tried against the never-reset
 mutants of an earlier draw and caught none. A bench run from a start state
 of random values might expose the stuck reset hold in the raster. That was
 not tried.
+
+Known weaknesses
+----------------
+
+* From a start state of random values, the raster's own assertions on its
+  bank selects fire in about one run in four before the internal reset is
+  first applied, because they are qualified by that reset, which is itself
+  random until two edges have passed. The bench passes from such starts only
+  with the RTL's assertions off. Sign-off runs the RTL from zeros and the
+  netlists, which carry no assertions, from random starts.
+* A release later than edge R1 + 1 with the assertion on time would pass,
+  because the specification does not fix when ``s_cmd_tready`` first rises.
+* The bench's memory resets its port with the bench's model of the internal
+  reset. A memory fabric that resets at the fall of ``rst_n`` is not
+  exercised.
+* Read-address transfers at edges E1 and E1 + 1 are rare in
+  ``test=reset_phase`` (8 with seed 11), and the run only requires one.
+* The edge check sees changes in zero-delay time steps only. It says nothing
+  of the output budgets, which ``make reset-timing`` checks on the layout,
+  and it is off with ``test_mode``.
+* The "ready within 8 cycles" of ``test=config`` is the bench's reading of
+  the specification's "the command port stays ready".
