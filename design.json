@@ -53,9 +53,7 @@
       "+test=crossing +seed=7",
       "+test=fullrate +seed=8",
       "+test=mixed +seed=9",
-      "+test=pulses +seed=10 +test_mode=1",
-      "+test=reset_phase +seed=11",
-      "+test=config +seed=12"
+      "+test=pulses +seed=10 +test_mode=1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -137,7 +137,7 @@ specification.
        way through their clear pins to the ports is timed against the output
        budgets at both corners.
      - the bench's check that every output changes only at a rising edge, the
-       run ``test=reset_phase``, and ``make reset-timing`` on the final layout
+       ``test=reset_phase`` part of the run ``test=reset``, and ``make reset-timing`` on the final layout
        (it fails by 9.58 ns on the previous layout)
    * - DR-14
      - S
@@ -151,7 +151,7 @@ specification.
        command port stays ready for the missing packets. Geometry outside its
        limits and bases or pitch off the 32-byte grid were already rejected.
      - the model's test of a frame start after reset, the parser's unit
-       bench and the run ``test=config``
+       bench and the ``test=config`` part of the run ``test=errors``
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full

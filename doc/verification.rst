@@ -78,7 +78,7 @@ directly. The runs are those of the design description.
      - reset pulses shorter than a clock period and resets during decoding,
        with the reset synchronizer bypassed
      - DR-8
-   * - ``test=reset_phase``
+   * - ``test=reset_phase``, run after ``test=reset`` in the same run
      - ``rst_n`` falls and rises at random phases of the clock cycle, 1 ps
        after and 1 ps before an edge too, while beats leave on ``m_pix`` with
        and without back-pressure, a command word is offered or taken, reads
@@ -89,7 +89,7 @@ directly. The runs are those of the design description.
        ``m_axi_arready`` offered in the first cycle after each release; fails
        when a case is not reached
      - DR-5, DR-8, DR-13
-   * - ``test=config``
+   * - ``test=config``, run after ``test=errors`` in the same run
      - after a reset of the block alone, a ``FRAME`` is rejected until
        ``GEOMETRY`` and ``BASES`` have both been accepted again, in either
        order: alone, after ``PROFILE`` and ``GEOMETRY``, after ``BASES``,
@@ -98,6 +98,10 @@ directly. The runs are those of the design description.
        within 8 cycles and starts no read and no output; the frame that
        follows is decoded bit-exactly with ``m_pix_tuser[2]`` on its last beat
      - DR-14
+
+Sign-off takes at most twelve runs, so ``test=reset`` and ``test=errors``
+go on with ``test=reset_phase`` and ``test=config`` after a fresh reset. Each
+of the two can also be run alone.
 
 The workload gives 12,521 samples per 1,000 cycles, against the ideal 12,522
 of the specification's Throughput section (``make function``, commit 1f98159).
