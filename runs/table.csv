@@ -16,3 +16,6 @@ route-l3-band,2026-12-20,741f2e0,GDS,0.083,0.000,0.108,,0,,,sign-off timer; Meta
 route-l3-reset-hold,2026-12-20,741f2e0,GDS,-0.015,,0.126,,0,,,trial: reset tree held during repair; sign-off timer; dropped
 route-l3-margin,2026-12-20,75c1d02,GDS,0.361,0.000,0.131,139,0,798548,39285,whole sign-off SIGNOFF PASS (drc 0 markers without the extra and density rules); setup repair aims 0.35 ns past the target; router markers 0; antenna 0; overflow in global-route tracks over the cut capacity
 signoff-clean,2026-12-20,e063dcb,sign-off,0.361,0.000,0.131,139,0,798548,39285,make signoff from a clean checkout: SIGNOFF PASS 30 passed with the SoC feed points and the record check; netlist and DEF equal to route-l3-margin; own measurements pass
+synth-l3-reset,2026-12-20,e7d426a,synthesis,,,,,,,28613,RTL with the reset assertion synchronized and FRAME held until GEOMETRY and BASES; 7908 registers; area 1372851 um2 with macros
+route-reset-branch,2026-12-20,d53146a,GDS,,,,,,,,output registers on a reset branch of their own; the repair after the tree rebuilt it as a chain; reset to m_axi_rready through the clear pins -0.340 ns at the slow corner (make reset-timing); other figures not recorded
+route-reset-held,2026-12-20,cafbde1,GDS,0.645,0.000,0.127,217,0,809580,39960,reset branch kept out of every repair; reset to the ports +1.794 ns slow and +0.536 ns fast min (make reset-timing); sign-off --only logic timing layout decks: 20 passed; final netlist proved equal to the RTL
