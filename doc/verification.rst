@@ -138,11 +138,11 @@ two and three lanes, back-pressure, an error tile and a reset in a frame.
 Coverage and mutants
 --------------------
 
-The testbench covers every RTL line and branch (100% of each, sign-off
-coverage check). The sign-off mutant check catches 27 of 30 mutants over all
-modules and 18 of 20 in control logic, above its bars of 85% and 70%. Both
-figures are from ``make function`` on commit 1f98159. Five mutants survive,
-and no test was found that reaches them:
+The testbench covers every RTL line and branch (100% of each, 745 lines and
+245 branches, sign-off coverage check). The sign-off mutant check catches 27
+of 30 mutants over all modules and 19 of 20 in control logic, above its bars
+of 85% and 70%. Both figures are from the whole sign-off run on commit
+cc26ceb. Four mutants survive, and no test was found that reaches them:
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +161,10 @@ and no test was found that reaches them:
    * - ``u_tile_buf.unit_open`` stuck at 1
      - the unit clock then runs in every cycle, which costs power and changes
        no output; the power ratios measure this, the bench cannot
-   * - ``test_mode`` select inverted in ``fbd_reset_sync``
-     - it moves the reset release by two cycles, which the specification
-       does not fix
 
-Thirty seeds of the ``test=pulses`` run were tried against the never-reset
+The inverted ``test_mode`` select of ``fbd_reset_sync``, which survived
+earlier draws, was drawn again and caught by ``test=idle``, since the
+specification now fixes both reset edges to the clock. Thirty seeds of the ``test=pulses`` run were tried against the never-reset
 mutants of an earlier draw and caught none. A bench run from a start state
 of random values might expose the stuck reset hold in the raster. That was
 not tried.

@@ -61,6 +61,34 @@ whole run): 20 checks passed, among them ``crossings`` with the new
 synchronizer, ``drc`` with 0 markers and ``lvs``. The final netlist was also
 proved equal to the RTL by ``make equivalence-final``.
 
+Whole sign-off
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit cc26ceb (layout
+``route-reset-held``) gave::
+
+    SIGNOFF PASS pierrot_fbd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that writes ``runs/signoff.csv``.
+An earlier whole run on the same layout failed its design check with
+``bench/runs: 14 runs (at most 12)``, so ``test=reset_phase`` and
+``test=config`` now follow ``test=reset`` and ``test=errors`` within those
+runs. The own measurements, the views, the clock report and the final
+netlist's equivalence proof passed after it:
+
+=============================  ==================  ==================
+figure                         route-l3-margin     route-reset-held
+=============================  ==================  ==================
+setup, slow corner             +0.361 ns           +0.645 ns
+hold, fast corner              +0.131 ns           +0.127 ns
+port register skew             0.47 ns             0.37 ns
+static drop VDD, VSS           0.073%, 0.054%      0.079%, 0.093%
+idle, quarter rate             3.9%, 35.2%         3.8%, 35.2%
+gated flops                    99.1%               99.1% (7,835 of 7,908)
+mutants, all and control       90%, 90%            90%, 95%
+placed cells                   39,285              39,960
+=============================  ==================  ==================
+
 Frame start after reset
 -----------------------
 
