@@ -13,60 +13,66 @@ center-stack display pipelines on a 128-bit AXI4-Stream output, up to
 
 ## Status
 
-The routed macro is signed off. `make signoff` from a clean checkout of
-commit e063dcb rebuilt every result to GDS (netlist and DEF byte for byte
-equal to those of layout run `route-l3-margin`), and the whole sign-off run
-ended in `SIGNOFF PASS pierrot_fbd: 30 passed` on 2026-12-20, with the grid
-fed at the SoC's feed points of the integration notes. Every measurement of
-the project's own passed on the same layout. The RTL is frozen at commit
-56dbe59, whose cell area fixed the outline (specification, section
-Floorplan). The hand-off views are built by `make views` and have not yet
-been accepted by SoC integration.
+The routed macro is signed off. On commit cc26ceb, `make signoff` rebuilt
+the layout (run `route-reset-held`) and the whole sign-off run ended in
+`SIGNOFF PASS pierrot_fbd: 29 passed` on 2026-12-20, with the grid fed at
+the SoC's feed points of the integration notes. Every measurement of the
+project's own passed on the same layout, and the final netlist was proved
+equal to the RTL. The hand-off views are built by `make views` and have not
+yet been accepted by SoC integration.
+
+The RTL changed after the first freeze (commit 56dbe59): the reset
+synchronizer now synchronizes the assertion of `rst_n` as well as its
+release, and a frame start is rejected until geometry and bases have been
+loaded since reset (commit e7d426a, design review rows DR-13 and DR-14). The
+outline fixed at the first freeze was kept, since the change removed 178
+cells. The output registers have a reset branch of their own, and the reset's
+path through their clear pins to the ports is timed by `make reset-timing`,
+which sign-off's timer does not cover (run record Reset assertion and frame
+start after a reset of the block alone).
 
 What is open or was not checked:
 
 - The kit's extra DRC rules and its density rules were not run
   (`[decks] extra_rules = false`, as the command allows above 10,000 cells),
   and neither was the kit's stricter antenna deck.
-- Five mutants survive the testbench; each is listed with its reason in the
-  verification description.
-- The clock arrival spreads by 0.59 ns between gated branches, and the
-  memory clock pins lead the register mean by 0.54 to 0.88 ns against the
-  planned 0.5 ns; sign-off passes with both, and neither was balanced by
-  hand.
-- The reset reaches the flops through a chain of buffers, whose recovery
-  path set the setup margin that the repair aims for (run record Reset
-  recovery at sign-off's slow corner).
-- Global routing reports 139 tracks over the reduced via capacity, all with
+- Four mutants survive the testbench; each is listed with its reason in the
+  verification description, with the bench's other known weaknesses.
+- The clock arrival at the registers spreads by 0.56 ns, and the memory clock
+  pins lead the register mean by 0.55 to 0.87 ns against the planned 0.5 ns;
+  sign-off passes with both, and neither was balanced by hand.
+- The reset reaches the registers other than the output registers through a
+  chain of buffers, which has only to meet recovery. The paths from a clear
+  pin into the D pins of other registers are not timed.
+- Global routing reports 217 tracks over the reduced via capacity, all with
   free tracks; detailed routing is clean.
-- The equivalence tool proved the placed netlist against the RTL; the final
-  netlist was proved by sign-off's own equivalence check only.
 - The locked limits plan 64,000 cells, where the requirements plan about
-  32,000; the size check passes against either (27,003 logic cells).
+  32,000; the size check passes against either (26,815 logic cells).
 
 ## Targets and results
 
-Figures from the clean-checkout sign-off run and the measurements named in
-the status above (run record Sign-off of the first routed layout, section
-Rebuild from a clean checkout).
+Figures from the whole sign-off run and the measurements named in the status
+above (run record Reset assertion and frame start after a reset of the block
+alone, section Whole sign-off).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.361 ns | sign-off, `slack` |
-| hold | slow and fast corners | hold slack +0.131 ns (fast corner) | sign-off, `slack` |
-| scan shift mode | 40 ns | setup +21.8 ns, hold +0.131 ns | sign-off, `slack` |
+| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.645 ns | sign-off, `slack` |
+| hold | slow and fast corners | hold slack +0.127 ns (fast corner) | sign-off, `slack` |
+| scan shift mode | 40 ns | setup +22.6 ns, hold +0.127 ns | sign-off, `slack` |
 | uncertainty | setup 0.26 ns, hold 0.05 ns | as stated in both SDC files | sign-off, `sdc` |
-| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port skew 0.47 ns | sign-off, `sdc`, `clocks` |
+| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port skew 0.37 ns | sign-off, `sdc`, `clocks` |
+| reset at the ports | the output budgets | +1.79 ns slow, +0.54 ns fast (hold) | `make reset-timing` |
 | throughput | at least 12,000 samples per 1,000 cycles | 12,521 | testbench `test=workload` |
-| starting utilization | 54% | 53.97% at the floorplan, 55.6% routed | floorplan log, sign-off `placement` |
-| static IR drop | at most 3% per rail | VDD 0.073%, VSS 0.054% at the SoC's feed points | sign-off `ir` |
-| idle power | at most 15% of full load | 3.9% | `make measure` (record Measurements on the final layout) |
+| starting utilization | 54% | 53.97% at the floorplan, 56.0% routed | floorplan log, sign-off `placement` |
+| static IR drop | at most 3% per rail | VDD 0.079%, VSS 0.093% at the SoC's feed points | sign-off `ir` |
+| idle power | at most 15% of full load | 3.8% | `make measure` |
 | quarter-rate power | at most 40% of full load | 35.2% | `make measure` |
-| gated flops | at least 90% | 99.1% (7,835 of 7,907 flops) | `make measure` |
+| gated flops | at least 90% | 99.1% (7,835 of 7,908 flops) | `make measure` |
 | DRC, LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
-| mutants | 85% of all, 70% of control | 90% and 90% | sign-off `mutants` |
-| size | about 32,000 cells | 28,785 after synthesis, 39,285 placed | sign-off `size`, `placement` |
+| mutants | 85% of all, 70% of control | 90% and 95% | sign-off `mutants` |
+| size | about 32,000 cells | 28,607 after synthesis, 39,960 placed | sign-off `size`, `placement` |
 
 ## Documents
 
@@ -98,7 +104,7 @@ PASS counts as signed off.
 | `make place` | synthesis and layout through placement and scan stitching |
 | `make gds` | the routed block, its extracted parasitics, its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
-| `make measure` | the project's own measurements: power ratios, gated-flop share, scan shift, unknowns after reset, IR feed points |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run and the own measurements |
+| `make measure` | the project's own measurements: power ratios, gated-flop share, scan shift, unknowns after reset, IR feed points, the reset at the ports |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, the own measurements and the final netlist's equivalence proof |
 
 `build/` holds every result and is never committed. `.ci/run` runs `make ci`.
