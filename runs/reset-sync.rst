@@ -89,6 +89,17 @@ mutants, all and control       90%, 90%            90%, 95%
 placed cells                   39,285              39,960
 =============================  ==================  ==================
 
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` in a fresh clone of commit 29606ba, with an empty build
+folder, took 34 minutes. The synthesized, placed and final netlists and the
+final DEF are byte for byte equal to those of ``route-reset-held``. The whole
+run gave ``SIGNOFF PASS pierrot_fbd: 29 passed``, with the record check
+passing against ``runs/signoff.csv`` (the lock check has no locked copy to
+compare with outside the project's home). The own measurements, the views,
+the clock report and the equivalence proof passed with the figures above.
+
 Frame start after reset
 -----------------------
 

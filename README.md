@@ -18,7 +18,9 @@ the layout (run `route-reset-held`) and the whole sign-off run ended in
 `SIGNOFF PASS pierrot_fbd: 29 passed` on 2026-12-20, with the grid fed at
 the SoC's feed points of the integration notes. Every measurement of the
 project's own passed on the same layout, and the final netlist was proved
-equal to the RTL. The hand-off views are built by `make views` and have not
+equal to the RTL. A clean clone of commit 29606ba rebuilt the same netlists
+and DEF byte for byte with `make signoff`, which again gave SIGNOFF PASS with
+the record check included. The hand-off views are built by `make views` and have not
 yet been accepted by SoC integration.
 
 The RTL changed after the first freeze (commit 56dbe59): the reset
