@@ -19,3 +19,5 @@ signoff-clean,2026-12-20,e063dcb,sign-off,0.361,0.000,0.131,139,0,798548,39285,m
 synth-l3-reset,2026-12-20,e7d426a,synthesis,,,,,,,28613,RTL with the reset assertion synchronized and FRAME held until GEOMETRY and BASES; 7908 registers; area 1372851 um2 with macros
 route-reset-branch,2026-12-20,d53146a,GDS,,,,,,,,output registers on a reset branch of their own; the repair after the tree rebuilt it as a chain; reset to m_axi_rready through the clear pins -0.340 ns at the slow corner (make reset-timing); other figures not recorded
 route-reset-held,2026-12-20,cafbde1,GDS,0.645,0.000,0.127,217,0,809580,39960,reset branch kept out of every repair; reset to the ports +1.794 ns slow and +0.536 ns fast min (make reset-timing); sign-off --only logic timing layout decks: 20 passed; final netlist proved equal to the RTL
+signoff-reset,2026-12-20,cc26ceb,sign-off,0.645,0.000,0.127,217,0,809580,39960,whole sign-off of route-reset-held with --record: SIGNOFF PASS 29 passed; own measurements pass; reset to the ports +1.794 ns
+signoff-reset-clean,2026-12-20,29606ba,sign-off,0.645,0.000,0.127,217,0,809580,39960,make signoff from a clean checkout: netlists and DEF equal to route-reset-held; SIGNOFF PASS 29 passed with the record check
