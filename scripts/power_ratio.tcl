@@ -14,35 +14,9 @@ proc fail {message} {
     exit 1
 }
 
-set inputs [concat $::env(MEASURE_LEFS) $::env(MEASURE_LIBS) [list $def $::env(MEASURE_SDC) $::env(MEASURE_RC)]]
-if {$spef ne ""} {
-    lappend inputs $spef
-}
-lappend inputs {*}[dict values $dumps]
-foreach file $inputs {
-    if {![file readable $file]} {
-        fail "cannot read $file"
-    }
-}
-
 # layout at the typical corner
-foreach lef $::env(MEASURE_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(MEASURE_LIBS) {
-    read_liberty $lib
-}
-if {[catch {read_def $def; read_sdc $::env(MEASURE_SDC)} message]} {
-    fail "$def with $::env(MEASURE_SDC): $message"
-}
-source $::env(MEASURE_RC)
-if {$spef ne ""} {
-    read_spef $spef
-    set parasitics "extracted, $spef"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement, no SPEF: an estimate"
-}
+source [file dirname [info script]]/measure_layout.tcl
+set parasitics [read_measured_layout $def $spef $::env(MEASURE_SDC) [dict values $dumps]]
 set period [get_property [get_clocks clk] period]
 
 # area, without fill and decap

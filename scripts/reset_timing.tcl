@@ -9,36 +9,15 @@ proc fail {message} {
     exit 1
 }
 
-set inputs [concat $::env(MEASURE_LEFS) $::env(MEASURE_LIBS) [list $def $sdc $::env(MEASURE_RC)]]
-if {$spef ne ""} {
-    lappend inputs $spef
-}
-foreach file $inputs {
-    if {![file readable $file]} {
-        fail "cannot read $file"
-    }
-}
-
 # layout at one corner
-foreach lef $::env(MEASURE_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(MEASURE_LIBS) {
-    read_liberty $lib
-}
 # A placed layout has no clock tree yet, so it is timed with an ideal clock.
+source [file dirname [info script]]/measure_layout.tcl
 set ::clock_tree_built [expr {$spef ne ""}]
-if {[catch {read_def $def; read_sdc $sdc} message]} {
-    fail "$def with $sdc: $message"
-}
-source $::env(MEASURE_RC)
+set parasitics [read_measured_layout $def $spef $sdc {}]
 if {$spef ne ""} {
     set_propagated_clock [all_clocks]
-    read_spef $spef
-    set parasitics "extracted, $spef"
 } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement with an ideal clock, no SPEF: an estimate"
+    append parasitics ", ideal clock"
 }
 
 # The timer leaves the arcs from a clear pin to Q out by default, so these paths are untimed in every
