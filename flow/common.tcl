@@ -28,6 +28,37 @@ proc load_stage {stage} {
     set_dont_use $dont_use_cells
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# the reset net that the registers driving the output ports share, with those registers
+proc output_reset {block} {
+    set registers {}
+    set reset_net ""
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set register [driver_of [$bterm getNet]]
+        if {$register eq "" || [$register findITerm RESET_B] eq "NULL"} continue
+        set net [[$register findITerm RESET_B] getNet]
+        if {$reset_net eq ""} {
+            set reset_net $net
+        } elseif {$net ne $reset_net} {
+            error "output register [$register getName] is not on the reset net [$reset_net getName]"
+        }
+        dict set registers [$register getName] $register
+    }
+    if {[dict size $registers] < 150} {
+        error "only [dict size $registers] output registers found on the reset net"
+    }
+    return [list $reset_net [dict values $registers]]
+}
+
 proc save_stage {stage} {
     global build
     write_db $build/$stage.odb

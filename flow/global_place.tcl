@@ -93,6 +93,43 @@ set boundary [hold_in_rows $targets [$core yMin] $row_height]
 puts "global placement: [llength $boundary] boundary flops held under their pins"
 lappend held {*}$boundary
 
+# reset synchronizer
+# The two stages and the test bypass sit at the middle of the registers that drive the output ports,
+# just above the south band, where the reset branch of those registers starts (placed stage). rst_n
+# crosses the block to the first stage instead, within the maximum delay that the constraints give it.
+lassign [output_reset $block] reset_net output_registers
+set bypass [driver_of $reset_net]
+set second ""
+foreach iterm [$bypass getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [driver_of [$iterm getNet]]
+        if {$source ne "" && [$source findITerm RESET_B] ne "NULL"} {
+            set second $source
+        }
+    }
+}
+if {$second eq ""} {
+    error "no synchronizer stage drives [$bypass getName]"
+}
+set first [driver_of [[$second findITerm D] getNet]]
+set band_top 0
+set x 0
+foreach register $output_registers {
+    lassign [$register getLocation] register_x register_y
+    set band_top [expr {max($band_top, $register_y)}]
+    set x [expr {$x + $register_x}]
+}
+set x [expr {$x / [llength $output_registers] / $site_width * $site_width}]
+set y [expr {$band_top + 2 * $row_height}]
+puts "global placement: reset synchronizer held at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
+foreach cell [list $first $second $bypass] {
+    $cell setOrient [dict get $row_orient $y]
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    lappend held $cell
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
+}
+
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 foreach flop $held {

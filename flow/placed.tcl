@@ -7,82 +7,17 @@ load_stage 5_scan_stitch
 # through their clear pins, so it must reach them within the output budgets. Those registers get a
 # branch of their own, a tree along the south band, while the other registers stay on the main reset
 # net, which only has to meet recovery.
-proc output_register {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm RESET_B] ne "NULL"} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
-}
-
 proc pin_name {iterm} {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reset_pins {}
-set reset_net ""
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    set register [output_register [$bterm getNet]]
-    if {$register eq ""} continue
-    set pin [$register findITerm RESET_B]
-    if {$reset_net eq ""} {
-        set reset_net [$pin getNet]
-    } elseif {[$pin getNet] ne $reset_net} {
-        error "output register [$register getName] is not on the reset net [$reset_net getName]"
-    }
-    dict set reset_pins [$register getName] [list [lindex [$register getLocation] 0] [$register getLocation] $pin]
-}
-set reset_pins [dict values $reset_pins]
-if {[llength $reset_pins] < 150} {
-    error "only [llength $reset_pins] output registers found for the reset branch"
-}
-
-# The synchronizer's two stages and its test bypass move to the middle of the output registers, just
-# above the south band, so that the branch starts where its loads are. rst_n crosses the block to the
-# first stage instead, within the maximum delay that the constraints give it.
+lassign [output_reset $block] reset_net output_registers
+set reset_pins [lmap register $output_registers {
+    list [lindex [$register getLocation] 0] [$register getLocation] [$register findITerm RESET_B]
+}]
 set bypass [driver_of $reset_net]
-set second ""
-foreach iterm [$bypass getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set source [driver_of [$iterm getNet]]
-        if {$source ne "" && [$source findITerm RESET_B] ne "NULL"} {
-            set second $source
-        }
-    }
-}
-if {$second eq ""} {
-    error "no synchronizer stage drives [$bypass getName]"
-}
-set first [driver_of [[$second findITerm D] getNet]]
-set band_top 0
-set centre 0
-foreach load $reset_pins {
-    lassign [lindex $load 1] load_x load_y
-    set band_top [expr {max($band_top, $load_y)}]
-    set centre [expr {$centre + $load_x}]
-}
-set centre [expr {$centre / [llength $reset_pins]}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set x $centre
-foreach cell [list $first $second $bypass] {
-    $cell setLocation $x [expr {$band_top + 2 * $row_height}]
-    set x [expr {$x + [[$cell getMaster] getWidth]}]
-}
-puts "placed: reset synchronizer [$first getName], [$second getName] and [$bypass getName] moved to\
-    ([expr {$centre / $dbu}], [expr {($band_top + 2 * $row_height) / $dbu}])"
 
 # Each level takes the loads in x order, eight to a buffer placed at their centre, up to one root
 # buffer. A buffer for the other registers then takes the main net, so the bypass drives only the two
