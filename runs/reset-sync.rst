@@ -100,6 +100,43 @@ passing against ``runs/signoff.csv`` (the lock check has no locked copy to
 compare with outside the project's home). The own measurements, the views,
 the clock report and the equivalence proof passed with the figures above.
 
+Synchronizer held from global placement
+---------------------------------------
+
+In ``route-reset-held`` the synchronizer was moved to the south band only
+after scan stitching, so its chain neighbours stayed in the lane region and
+the placer had arranged its neighbourhood for the old place. The move
+belongs with the boundary flops, so the synchronizer is now held there from
+global placement on (commit bde54cf, run ``route-reset-global``), and the
+chain takes it between south band registers (``u_cmd.pitch_upper[26]`` and
+``u_axi_rd.walk_row_base[27]``). The commit message of bde54cf compares the
+first global route of the new run (31 edges, 32 tracks) with the final one
+of the old run; after repair the new run has 172 edges over by 249 tracks,
+all with free tracks, against 217 tracks before.
+
+``make signoff SIGNOFF_FLAGS=--record`` on commit bde54cf::
+
+    SIGNOFF PASS pierrot_fbd: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=============================  ==================  ==================
+figure                         route-reset-held    route-reset-global
+=============================  ==================  ==================
+setup, slow corner             +0.645 ns           +0.400 ns
+hold, fast corner              +0.127 ns           +0.131 ns
+reset to ports, slow, fast     +1.794, +0.536 ns   +2.226, +0.766 ns
+port register skew             0.37 ns             0.41 ns
+register clock spread          0.56 ns             0.60 ns
+memory clock lead              0.55 to 0.87 ns     0.51 to 1.04 ns
+static drop VDD, VSS           0.079%, 0.093%      0.073%, 0.069%
+idle, quarter rate             3.8%, 35.2%         3.5%, 35.2%
+placed cells                   39,960              40,287
+=============================  ==================  ==================
+
+The setup margin fell by 0.25 ns with the new placement and stays above
+the repair's aim. The own measurements, views, clock report and the final
+netlist's equivalence proof passed. The clean-checkout rebuild above was of
+the previous layout and was not repeated for this one.
+
 Frame start after reset
 -----------------------
 

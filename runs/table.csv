@@ -21,3 +21,5 @@ route-reset-branch,2026-12-20,d53146a,GDS,,,,,,,,output registers on a reset bra
 route-reset-held,2026-12-20,cafbde1,GDS,0.645,0.000,0.127,217,0,809580,39960,reset branch kept out of every repair; reset to the ports +1.794 ns slow and +0.536 ns fast min (make reset-timing); sign-off --only logic timing layout decks: 20 passed; final netlist proved equal to the RTL
 signoff-reset,2026-12-20,cc26ceb,sign-off,0.645,0.000,0.127,217,0,809580,39960,whole sign-off of route-reset-held with --record: SIGNOFF PASS 29 passed; own measurements pass; reset to the ports +1.794 ns
 signoff-reset-clean,2026-12-20,29606ba,sign-off,0.645,0.000,0.127,217,0,809580,39960,make signoff from a clean checkout: netlists and DEF equal to route-reset-held; SIGNOFF PASS 29 passed with the record check
+signoff-reset-runs,2026-12-20,c23ac54,sign-off,,,,,,,,first whole sign-off of route-reset-held: design check failed with 14 bench runs (at most 12); stopped during drc; the two new scenarios were folded into test=reset and test=errors
+route-reset-global,2026-12-21,bde54cf,sign-off,0.400,0.000,0.131,249,0,824231,40287,synchronizer held at the output registers from global placement; whole sign-off with --record SIGNOFF PASS 29 passed; reset to the ports +2.226 ns slow +0.766 ns fast; own measurements pass

@@ -13,15 +13,16 @@ center-stack display pipelines on a 128-bit AXI4-Stream output, up to
 
 ## Status
 
-The routed macro is signed off. On commit cc26ceb, `make signoff` rebuilt
-the layout (run `route-reset-held`) and the whole sign-off run ended in
-`SIGNOFF PASS pierrot_fbd: 29 passed` on 2026-12-20, with the grid fed at
+The routed macro is signed off. On commit bde54cf, `make signoff` rebuilt
+the layout (run `route-reset-global`) and the whole sign-off run ended in
+`SIGNOFF PASS pierrot_fbd: 29 passed` on 2026-12-21, with the grid fed at
 the SoC's feed points of the integration notes. Every measurement of the
 project's own passed on the same layout, and the final netlist was proved
-equal to the RTL. A clean clone of commit 29606ba rebuilt the same netlists
-and DEF byte for byte with `make signoff`, which again gave SIGNOFF PASS with
-the record check included. The hand-off views are built by `make views` and have not
-yet been accepted by SoC integration.
+equal to the RTL. The previous layout of the same RTL (commit cc26ceb) was
+also rebuilt byte for byte from a clean clone and signed off with the record
+check; that rebuild was not repeated for `route-reset-global`. The hand-off
+views are built by `make views` and have not yet been accepted by SoC
+integration.
 
 The RTL changed after the first freeze (commit 56dbe59): the reset
 synchronizer now synchronizes the assertion of `rst_n` as well as its
@@ -40,13 +41,13 @@ What is open or was not checked:
   and neither was the kit's stricter antenna deck.
 - Four mutants survive the testbench; each is listed with its reason in the
   verification description, with the bench's other known weaknesses.
-- The clock arrival at the registers spreads by 0.56 ns, and the memory clock
-  pins lead the register mean by 0.55 to 0.87 ns against the planned 0.5 ns;
+- The clock arrival at the registers spreads by 0.60 ns, and the memory clock
+  pins lead the register mean by 0.51 to 1.04 ns against the planned 0.5 ns;
   sign-off passes with both, and neither was balanced by hand.
 - The reset reaches the registers other than the output registers through a
   chain of buffers, which has only to meet recovery. The paths from a clear
   pin into the D pins of other registers are not timed.
-- Global routing reports 217 tracks over the reduced via capacity, all with
+- Global routing reports 249 tracks over the reduced via capacity, all with
   free tracks; detailed routing is clean.
 - The locked limits plan 64,000 cells, where the requirements plan about
   32,000; the size check passes against either (26,815 logic cells).
@@ -55,26 +56,26 @@ What is open or was not checked:
 
 Figures from the whole sign-off run and the measurements named in the status
 above (run record Reset assertion and frame start after a reset of the block
-alone, section Whole sign-off).
+alone, section Synchronizer held from global placement).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.645 ns | sign-off, `slack` |
-| hold | slow and fast corners | hold slack +0.127 ns (fast corner) | sign-off, `slack` |
-| scan shift mode | 40 ns | setup +22.6 ns, hold +0.127 ns | sign-off, `slack` |
+| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.400 ns | sign-off, `slack` |
+| hold | slow and fast corners | hold slack +0.131 ns (fast corner) | sign-off, `slack` |
+| scan shift mode | 40 ns | setup +23.4 ns, hold +0.131 ns | sign-off, `slack` |
 | uncertainty | setup 0.26 ns, hold 0.05 ns | as stated in both SDC files | sign-off, `sdc` |
-| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port skew 0.37 ns | sign-off, `sdc`, `clocks` |
-| reset at the ports | the output budgets | +1.79 ns slow, +0.54 ns fast (hold) | `make reset-timing` |
+| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port skew 0.41 ns | sign-off, `sdc`, `clocks` |
+| reset at the ports | the output budgets | +2.23 ns slow, +0.77 ns fast (hold) | `make reset-timing` |
 | throughput | at least 12,000 samples per 1,000 cycles | 12,521 | testbench `test=workload` |
-| starting utilization | 54% | 53.97% at the floorplan, 56.0% routed | floorplan log, sign-off `placement` |
-| static IR drop | at most 3% per rail | VDD 0.079%, VSS 0.093% at the SoC's feed points | sign-off `ir` |
-| idle power | at most 15% of full load | 3.8% | `make measure` |
+| starting utilization | 54% | 53.97% at the floorplan, 56.5% routed | floorplan log, sign-off `placement` |
+| static IR drop | at most 3% per rail | VDD 0.073%, VSS 0.069% at the SoC's feed points | sign-off `ir` |
+| idle power | at most 15% of full load | 3.5% | `make measure` |
 | quarter-rate power | at most 40% of full load | 35.2% | `make measure` |
 | gated flops | at least 90% | 99.1% (7,835 of 7,908 flops) | `make measure` |
 | DRC, LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 90% and 95% | sign-off `mutants` |
-| size | about 32,000 cells | 28,607 after synthesis, 39,960 placed | sign-off `size`, `placement` |
+| size | about 32,000 cells | 28,607 after synthesis, 40,287 placed | sign-off `size`, `placement` |
 
 ## Documents
 
