@@ -96,7 +96,7 @@ ROUTED := $(FLOW_DIR)/12_detailed_route
 FINAL := $(FLOW_DIR)/14_final
 route: $(ROUTED).odb
 
-$(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb ;
+$(FINAL).def $(FINAL).v $(FINAL).spef $(FINAL)_max.spef $(FINAL)_min.spef: $(FINAL).odb ;
 
 # GDS: the routed DEF with the kit's layouts of the cells and memories, merged by KLayout from run-time
 # copies of the kit's files

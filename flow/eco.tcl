@@ -9,7 +9,9 @@ file mkdir $reports
 
 # timing on extracted wires
 set_extraction_rules_file $kit_platform/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_parasitics
+write_spef $build/13_eco_before.spef
+read_extracted $build/13_eco_before.spef
 report_stage 13_eco_before
 proc misses {} {
     set missed 0
@@ -95,7 +97,9 @@ if {$rerouted} {
 }
 filler_placement $fill_cells
 global_connect
-extract_parasitics -for_timing
+extract_parasitics
+write_spef $build/13_eco_after.spef
+read_extracted $build/13_eco_after.spef
 
 set markers [router_markers $reports/13_eco_drc_after.rpt]
 puts "eco: [misses] missed checks, [limit_violators] limit violations, $markers router markers after"

@@ -25,7 +25,7 @@ write_verilog -include_pwr_gnd $build/14_final_power.v
 set_extraction_rules_file $kit_platform/rcx_patterns.rules
 extract_parasitics
 write_spef $build/14_final.spef
-read_spef $build/14_final.spef
+read_extracted $build/14_final.spef
 report_stage 14_final
 report_clock_skew > $reports/14_final_skew.rpt
 report_wire_length -summary > $reports/14_final_wires.rpt

@@ -8,16 +8,19 @@ set memory_tap_delay 0.12
 set memory_tap_delay_per_um 0.0004
 set memory_tap_trials 8
 
+# rc corners
+# Sign-off extracts with the kit's rules and times the slow corner with every capacitance 12% over
+# nominal and the fast corner 12% under it. Estimates and extracted wires here are scaled alike.
+set rc_scale {slow 1.12 fast 0.88}
+
 # repair after the tree
-# Sign-off's extraction reads long wires slower than the estimates, and a memory data pin whose
-# route detoured round its macro passed here and failed there; slew and load keep this share in hand.
-set design_slew_margin 25
-set design_cap_margin 20
+# Slew and load keep a share in hand for the detours of detailed routing round the memories.
+set design_slew_margin 10
+set design_cap_margin 10
 # hold slack kept in hand at every end; the memories' inputs need it
 set hold_margin 0.1
-# Sign-off times the slow corner on its largest RC, about 12% over the flow's extraction; on the reset's
-# recovery paths, long chains of buffers and wire, that came to 0.35 ns.
-set setup_margin 0.35
+# Guard band on setup over sign-off's slow corner, for what the estimates of later changes leave out.
+set setup_margin 0.05
 
 # global route
 # Metal1 holds the cells' pins and rails and takes only short hops. The cuts on Metal2 and Metal3 are

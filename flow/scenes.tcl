@@ -33,8 +33,59 @@ proc load_scenes {stage} {
         define_scene ${mode}_fast -mode $mode -liberty $fast_libs
     }
     set_scene func_slow
-    source $kit_platform/setRC.tcl
+    set_rc_corners
     set_dont_use $dont_use_cells
+}
+
+# The kit's wire values, with the capacitance scaled to each scene's corner.
+proc set_rc_corners {} {
+    global kit_platform rc_scale
+    set in [open $kit_platform/setRC.tcl]
+    set commands [read $in]
+    close $in
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        set scale [dict get $rc_scale [lindex [split $scene _] 1]]
+        foreach line [split $commands "\n"] {
+            set line [string trim $line]
+            if {![regexp {^set_(layer|wire)_rc\s} $line]} continue
+            set words [lrange $line 1 end]
+            set index [lsearch -exact $words -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset words $index [expr {[lindex $words $index] * $scale}]
+            }
+            [lindex $line 0] {*}$words -corner $scene
+        }
+    }
+}
+
+# Extracted wires at each scene's corner: the extraction's own SPEF, with copies whose capacitance unit
+# carries the corner's scale (SPEF_max for the slow corner, SPEF_min for the fast one). The constraints
+# are read again on them, as sign-off reads them after its parasitics.
+proc read_extracted {spef} {
+    global rc_scale
+    foreach {corner side} {slow max fast min} {
+        set copy [file rootname $spef]_$side.spef
+        set in [open $spef]
+        set out [open $copy w]
+        set unit_seen 0
+        while {[gets $in line] >= 0} {
+            if {!$unit_seen && [regexp {^\*C_UNIT\s+1\s+PF$} $line]} {
+                set line "*C_UNIT [dict get $rc_scale $corner] PF"
+                set unit_seen 1
+            }
+            puts $out $line
+        }
+        close $in
+        close $out
+        if {!$unit_seen} {
+            error "$spef has no capacitance unit of 1 PF"
+        }
+        foreach mode {func shift} {
+            read_spef -corner ${mode}_$corner $copy
+        }
+    }
+    read_modes_on_tree
 }
 
 # Port delays count from the mean register clock arrival once the tree stands, so the constraints
