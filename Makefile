@@ -138,6 +138,11 @@ views: $(FINAL).odb
 	done
 	@ls $(BLOCK_VIEWS)
 
+# pin table of the integration notes, from the LEF abstract that make views writes
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(BLOCK_VIEWS)/$(TOP).lef doc/pin_table.rst
+
 # sign-off from a clean checkout: every stage to the GDS, then the whole run in the background;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
