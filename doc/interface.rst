@@ -7,7 +7,9 @@ Pierrot-FBD has one AXI4 read master port toward the memory fabric, one
 ``clk``. Every input is captured in a flop at the boundary and every output
 comes from a flop, so no path runs from port to port. The tile, profile and
 sample formats, the decoding rules and the cycle rules inside the block are
-given in the Pierrot-FBD specification.
+given in the Pierrot-FBD specification. The views, pin positions, clock,
+reset, supply, fill, scan and test settings that the SoC needs are given in
+the Pierrot-FBD integration notes.
 
 Ports
 -----
@@ -239,27 +241,3 @@ reset ends, so no port takes a transfer. The configuration returns to its
 reset values, the pending error is cleared and any frame in progress is
 abandoned with no further output beats. The exact cycles are given in the
 specification's section Reset.
-
-Integration notes
------------------
-
-* ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low for at
-  least three rising edges of ``clk`` at power-up. The outputs are unknown
-  until then. A shorter low pulse later resets the whole block if one rising
-  edge samples it, and has no effect otherwise.
-* The memory fabric's read port toward the block must be reset by the same
-  ``rst_n``. A beat of a read issued before a reset would otherwise be taken
-  as data of the next frame.
-* The block takes its time budgets at its ports from the mean clock arrival
-  at its port registers: 3.9 ns for the AXI read port, 4.35 ns for the
-  command stream and 3.5 ns for the output stream, inputs and outputs alike.
-* The supply pins are the block's TopMetal1 straps, which run north to south.
-  The SoC's TopMetal2 straps run east to west over the block, a VDD strap
-  every 100 um starting 25 um above the block's south die edge and a VSS
-  strap every 100 um starting 75 um above it. They feed the block's grid
-  where they cross its TopMetal1 straps, and the block's static drop is
-  analysed with its feed points at exactly those crossings. The block's own static drop is at most 3% of the supply
-  on each rail, on top of the SoC's share.
-* The SRAM test ports are tied off inside the block. Scan uses eight chains
-  between ``scan_in`` and ``scan_out``, with ``scan_en`` and ``test_mode``
-  high during shift at 25 MHz.
