@@ -36,6 +36,7 @@ proc buffer_loads {loads name cell} {
     }
     set x [expr {round(double($x) / [llength $loads])}]
     set y [expr {round(double($y) / [llength $loads]) + 10 * $dbu}]
+    lassign [outside_blockages $x $y] x y
     set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap load $loads {pin_name [lindex $load 2]}] \
                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                     -buffer_name $name -net_name $name]
@@ -43,6 +44,24 @@ proc buffer_loads {loads name cell} {
     lappend branch_cells $buffer
     lappend branch_nets [[$buffer findITerm X] getNet]
     return [list $x [list $x $y] [$buffer findITerm A]]
+}
+
+# A buffer whose loads surround a macro would land on it: it goes to the nearest edge of the macro's
+# placement blockage instead.
+proc outside_blockages {x y} {
+    global block dbu
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
+        set step [expr {2 * $dbu}]
+        set exits [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $exits] 0] distance x y
+    }
+    return [list $x $y]
 }
 
 set level 0
@@ -66,13 +85,73 @@ foreach iterm [$reset_net getITerms] {
     }
 }
 lassign [$bypass getLocation] bypass_x bypass_y
-insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $main_pins -location [list [expr {double($bypass_x) / $dbu}] \
-    [expr {double($bypass_y) / $dbu + 5}]] -buffer_name reset_main -net_name reset_main
+set main_root [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $main_pins \
+    -location [list [expr {double($bypass_x) / $dbu}] [expr {double($bypass_y) / $dbu + 5}]] \
+    -buffer_name reset_main -net_name reset_main]
+set main_root [$block findInst [get_full_name $main_root]]
+lappend branch_cells $main_root
 lappend branch_nets $reset_net
 puts "placed: [llength $reset_pins] output registers on a reset branch of $level levels"
 
+# reset tree of the other registers
+# The rest of the clear pins hang on a planned tree under reset_main. Each level splits its loads at
+# the median of their longer side until a group holds eight, the kit's fanout limit, and puts a buffer
+# at each group's centre, so the depth follows the log of the fanout. Like the branch, the tree stays
+# out of every repair.
+proc split_loads {loads} {
+    if {[llength $loads] <= 8} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1 0}]
+    set ys [lmap load $loads {lindex $load 1 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [list 1 [expr {$wide ? 0 : 1}]] $loads]
+    set groups [expr {([llength $loads] + 7) / 8}]
+    set first [expr {8 * ($groups / 2)}]
+    concat [split_loads [lrange $sorted 0 [expr {$first - 1}]]] [split_loads [lrange $sorted $first end]]
+}
+
+set main_net [[$main_root findITerm X] getNet]
+set loads {}
+foreach iterm [$main_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        set master [$inst getMaster]
+        lappend loads [list $x [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]] $iterm]
+    }
+}
+set main_loads [llength $loads]
+set tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_level 0
+while {[llength $loads] > 8} {
+    set cell [lindex $tree_cells [expr {min($tree_level, [llength $tree_cells] - 1)}]]
+    set loads [lmap group [split_loads $loads] {buffer_loads $group reset_tree_$tree_level $cell}]
+    incr tree_level
+}
+lappend branch_nets $main_net
+puts "placed: $main_loads other reset loads on a tree of $tree_level levels under reset_main"
+
 set_dont_touch [get_cells [lmap cell $branch_cells {$cell getName}]]
 set_dont_touch [get_nets [lmap net $branch_nets {$net getName}]]
+
+# spacing of the long reset nets
+# The nets between the reset buffers run hundreds of microns beside switching signals, and coupling on
+# them could pulse the clear pins. They are routed at twice the spacing; the last nets to the clear
+# pins are short.
+create_ndr -name reset_spacing -spacing *2
+set spaced 0
+foreach net $branch_nets {
+    set clear_pins [lmap iterm [$net getITerms] {
+        expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $iterm : [continue]}
+    }]
+    if {[llength $clear_pins] == 0} {
+        assign_ndr -ndr reset_spacing -net [$net getName]
+        incr spaced
+    }
+}
+puts "placed: $spaced reset nets at twice the spacing"
 
 # port buffers
 # buffer_ports leaves out the inputs under case analysis, which get theirs by hand.

@@ -393,6 +393,73 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
 puts "scan chains: $lengths"
 verdict scan_chains $problems
 
+# reset tree
+# Every clear pin that is not tied hangs on the synchronizer's output through at most ten buffers,
+# the bypass multiplexer not counted.
+set reset_levels_max 10
+set problems {}
+set synchronizer_output ""
+foreach inst $cells {
+    if {[string match "$reset_synchronizer.*" [$inst getName]] && [$inst findITerm Q] ne "NULL"
+            && ![synchronizer_first_stage $inst]} {
+        set synchronizer_output [[$inst findITerm Q] getNet]
+    }
+}
+set reached [dict create]
+set reset_buffers 0
+if {$synchronizer_output eq ""} {
+    lappend problems "no second synchronizer stage"
+} else {
+    set nets [list [list $synchronizer_output 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net level
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                dict set reached [$inst getName] $level
+                if {$level > $reset_levels_max} {
+                    lappend problems "[$inst getName]/RESET_B behind $level buffers"
+                }
+            } elseif {[regexp {^sg13g2_(buf_|inv_|dlygate|mux2)} $master]} {
+                set step [expr {[string match sg13g2_mux2* $master] ? 0 : 1}]
+                incr reset_buffers $step
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [list [$output getNet] [expr {$level + $step}]]
+                    }
+                }
+            }
+        }
+    }
+}
+set unreached 0
+foreach inst $cells {
+    set clear [$inst findITerm RESET_B]
+    if {$clear eq "NULL" || [dict exists $reached [$inst getName]] || [$clear getNet] eq "NULL"} continue
+    set driver ""
+    foreach iterm [[$clear getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [[$iterm getInst] getMaster]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_tie* [$driver getName]]} {
+        incr unreached
+        if {$unreached <= 5} {
+            lappend problems "[$inst getName]/RESET_B is not on the reset tree"
+        }
+    }
+}
+if {[dict size $reached]} {
+    set deepest [tcl::mathfunc::max {*}[dict values $reached]]
+} else {
+    set deepest 0
+}
+puts "reset tree: [dict size $reached] clear pins, $reset_buffers buffers, deepest $deepest levels"
+verdict reset_tree $problems
+
 # layers
 # Signals use Metal1 to Metal5; the supply pins are the TopMetal1 straps and nothing lies on TopMetal2.
 set problems {}
