@@ -21,7 +21,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) 
     FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
 export MEMORY_VIEWS
 
-.PHONY: all synth synth-lanes place route gds clock-report views signoff signoff-quick flow-ci equivalence equivalence-final early check-floorplan check-bad-inputs clean FORCE
+.PHONY: all synth synth-lanes place route gds clock-report views views-power views-check views-bad-inputs signoff signoff-quick flow-ci equivalence equivalence-final early check-floorplan check-bad-inputs clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -128,16 +128,6 @@ gds: $(FINAL).gds $(FINAL).png
 clock-report: $(FINAL).odb
 	$(FLOW_ENV) $(LAYOUT) scripts/clock_report.tcl
 
-# views of the block for the SoC: each corner's timing in a session of its own
-BLOCK_VIEWS := $(BUILD)/views/$(TOP)
-views: $(FINAL).odb
-	@mkdir -p $(BLOCK_VIEWS)
-	for corner in slow fast; do \
-	    $(FLOW_ENV) VIEWS_DIR=$(BLOCK_VIEWS) VIEWS_CORNER=$$corner $(LAYOUT) flow/views.tcl \
-	        > $(BLOCK_VIEWS)/$$corner.log 2>&1 || { tail -20 $(BLOCK_VIEWS)/$$corner.log; exit 1; }; \
-	done
-	@ls $(BLOCK_VIEWS)
-
 # sign-off from a clean checkout: every stage to the GDS, then the whole run in the background;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -214,3 +204,46 @@ function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
 include scripts/measure.mk
+
+# views of the block for the SoC
+# Each mode and corner is timed in a session of its own, with that corner's parasitics: maximum RC at the
+# slow corner, minimum at the fast one.
+BLOCK_VIEWS := $(BUILD)/views/$(TOP)
+VIEWS_WORK := $(BUILD)/views_work
+VIEWS_SESSIONS := func_slow func_fast shift_slow
+VIEWS_THREADS ?= 4
+VIEWS_RUN ?= unnamed
+views: $(FINAL).odb $(FINAL).v $(FINAL).gds $(FINAL)_max.spef $(FINAL)_min.spef $(MEMORY_LIBS)
+	@rm -rf $(BLOCK_VIEWS) $(VIEWS_WORK) && mkdir -p $(BLOCK_VIEWS) $(VIEWS_WORK)
+	@for session in $(VIEWS_SESSIONS); do \
+	    $(FLOW_ENV) VIEWS_DIR=$(BLOCK_VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_MODE=$${session%_*} VIEWS_CORNER=$${session#*_} \
+	        VIEWS_THREADS=$(VIEWS_THREADS) $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$$session.log 2>&1 \
+	        || { tail -20 $(VIEWS_WORK)/$$session.log; exit 1; }; \
+	    grep "^views:" $(VIEWS_WORK)/$$session.log; \
+	done
+	cp $(FINAL).gds $(BLOCK_VIEWS)/$(TOP).gds
+	cp $(FINAL).v $(BLOCK_VIEWS)/$(TOP).v
+	cp $(FINAL)_max.spef $(BLOCK_VIEWS)/$(TOP)_max.spef
+	cp $(FINAL)_min.spef $(BLOCK_VIEWS)/$(TOP)_min.spef
+	@$(MAKE) --no-print-directory views-power
+	@ls $(BLOCK_VIEWS)
+
+# power figures of the views, from the activity of the power ratios: dynamic power at the typical corner,
+# leakage at the slow one
+VIEWS_POWER_ENV = MEASURE_DEF=$(MEASURE_DEF) MEASURE_LEFS="$(KIT_LEFS)" MEASURE_SDC=$(SDC_FUNC) \
+    MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_VCD_WORKLOAD=$(MEASURE_VCD_WORKLOAD) \
+    MEASURE_VCD_IDLE=$(MEASURE_VCD_IDLE) MEASURE_VCD_QUARTER=$(MEASURE_VCD_QUARTER)
+views-power: $(MEASURE_VCD_WORKLOAD) $(MEASURE_VCD_IDLE) $(MEASURE_VCD_QUARTER) $(TYPICAL_LIBS) $(CORNER_LIBS_slow)
+	@$(call need,views_power,$(MEASURE_DEF) $(MEASURE_SPEF) $(FINAL)_max.spef)
+	@mkdir -p $(BLOCK_VIEWS) $(VIEWS_WORK)
+	@$(VIEWS_POWER_ENV) MEASURE_LIBS="$(TYPICAL_LIBS)" MEASURE_SPEF=$(MEASURE_SPEF) \
+	    VIEWS_POWER_FIGURES=$(VIEWS_WORK)/power_typical.tsv \
+	    $(LAYOUT_QUERY) scripts/views_power.tcl > $(VIEWS_WORK)/power_typical.log 2>&1; \
+	    $(call verdict,views_power,$(VIEWS_WORK)/power_typical.log)
+	@$(VIEWS_POWER_ENV) MEASURE_LIBS="$(CORNER_LIBS_slow)" MEASURE_SPEF=$(FINAL)_max.spef \
+	    VIEWS_POWER_FIGURES=$(VIEWS_WORK)/power_slow.tsv \
+	    $(LAYOUT_QUERY) scripts/views_power.tcl > $(VIEWS_WORK)/power_slow.log 2>&1; \
+	    $(call verdict,views_power,$(VIEWS_WORK)/power_slow.log)
+	@python3 scripts/views_power.py $(VIEWS_WORK)/power_typical.tsv $(VIEWS_WORK)/power_slow.tsv \
+	    $(BLOCK_VIEWS)/$(TOP)_power.rst "$(VIEWS_RUN)" $(MEASURE_DEF) $(MEASURE_SPEF) $(MEASURE_NETLIST) \
+	    $(dir $(MEASURE_VCD_WORKLOAD))
