@@ -247,3 +247,39 @@ views-power: $(MEASURE_VCD_WORKLOAD) $(MEASURE_VCD_IDLE) $(MEASURE_VCD_QUARTER) 
 	@python3 scripts/views_power.py $(VIEWS_WORK)/power_typical.tsv $(VIEWS_WORK)/power_slow.tsv \
 	    $(BLOCK_VIEWS)/$(TOP)_power.rst "$(VIEWS_RUN)" $(MEASURE_DEF) $(MEASURE_SPEF) $(MEASURE_NETLIST) \
 	    $(dir $(MEASURE_VCD_WORKLOAD))
+
+# read-back of the views in fresh sessions, from the views, the kit and the layout's DEF alone
+VIEWS_CHECK_DIR := $(BUILD)/views_check
+VIEWS_SIGNOFF ?= $(firstword $(wildcard $(BUILD)/signoff/$(TOP)/report.json) runs/signoff.csv)
+VIEWS_MEMORIES := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+VIEWS_KIT_slow := $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach memory,$(VIEWS_MEMORIES),$(KIT_VIEWS)/lib/$(memory)_slow_1p08V_125C.lib)
+VIEWS_KIT_fast := $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(foreach memory,$(VIEWS_MEMORIES),$(KIT_VIEWS)/lib/$(memory)_fast_1p32V_m55C.lib)
+# $(1) views folder, $(2) work folder
+VIEWS_CHECK = python3 scripts/views_check.py --views $(1) --work $(2) --top $(TOP) --layout-def $(FINAL).def \
+    --map $(KIT_VIEWS)/sg13g2.map --interface doc/interface.rst --signoff $(VIEWS_SIGNOFF) \
+    --timer "$(NETLIST_QUERY)" --script scripts/views_timing.tcl --kit-slow "$(VIEWS_KIT_slow)" --kit-fast "$(VIEWS_KIT_fast)"
+
+views-check:
+	@rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)
+	@$(call VIEWS_CHECK,$(BLOCK_VIEWS),$(VIEWS_CHECK_DIR)) > $(VIEWS_CHECK_DIR)/views_check.log 2>&1; \
+	    status=$$?; grep -E "^(DIFFERS|PASS|FAIL|[0-9]+ items)|arcs agree|latency" $(VIEWS_CHECK_DIR)/views_check.log; \
+	    grep -q "^PASS views_check:" $(VIEWS_CHECK_DIR)/views_check.log && [ $$status -eq 0 ] \
+	    || { grep -q "^FAIL views_check:" $(VIEWS_CHECK_DIR)/views_check.log || tail -5 $(VIEWS_CHECK_DIR)/views_check.log; exit 1; }
+
+# Each case makes a bad copy of one view beside links to the good ones; the check must fail on it and say why.
+VIEWS_CASES := $(sort $(wildcard tests/cases/views/*.sh))
+views-bad-inputs:
+	@for case in $(VIEWS_CASES); do \
+	    says=$$(sed -n 's/^# says: //p' $$case); work=$(VIEWS_CHECK_DIR)_cases/$$(basename $$case .sh); \
+	    rm -rf $$work && mkdir -p $$work/views && for view in $(BLOCK_VIEWS)/*; do ln -s $$(realpath $$view) $$work/views/; done; \
+	    bash $$case $(BLOCK_VIEWS) $$work/views $(TOP) > $$work/case.log 2>&1 || { echo "$$case: cannot make the bad view"; cat $$work/case.log; exit 1; }; \
+	    $(call VIEWS_CHECK,$$work/views,$$work/check) > $$work/views_check.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL views_check:" $$work/views_check.log && grep -qF -- "$$says" $$work/views_check.log; then \
+	        echo "$$case: $$(grep -m1 -F -- "$$says" $$work/views_check.log)"; \
+	    else \
+	        echo "$$case: views_check did not fail as it should (exit $$status, see $$work/views_check.log)"; exit 1; \
+	    fi; \
+	done
