@@ -213,8 +213,12 @@ VIEWS_WORK := $(BUILD)/views_work
 VIEWS_SESSIONS := func_slow func_fast shift_slow
 VIEWS_THREADS ?= 4
 VIEWS_RUN ?= unnamed
-views: $(FINAL).odb $(FINAL).v $(FINAL).gds $(FINAL)_max.spef $(FINAL)_min.spef $(MEMORY_LIBS)
+views: $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL)_max.spef $(MEMORY_LIBS)
 	@rm -rf $(BLOCK_VIEWS) $(VIEWS_WORK) && mkdir -p $(BLOCK_VIEWS) $(VIEWS_WORK)
+	@$(FLOW_ENV) EXTRACT_DEF=$(FINAL).def EXTRACT_SPEF=$(BLOCK_VIEWS)/$(TOP).spef $(LAYOUT_QUERY) flow/views_extract.tcl \
+	    > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+	@rm $(BLOCK_VIEWS)/$(TOP).spef
+	@grep "^views:" $(VIEWS_WORK)/extract.log
 	@for session in $(VIEWS_SESSIONS); do \
 	    $(FLOW_ENV) VIEWS_DIR=$(BLOCK_VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_MODE=$${session%_*} VIEWS_CORNER=$${session#*_} \
 	        VIEWS_THREADS=$(VIEWS_THREADS) $(LAYOUT) flow/views.tcl > $(VIEWS_WORK)/$$session.log 2>&1 \
@@ -223,8 +227,6 @@ views: $(FINAL).odb $(FINAL).v $(FINAL).gds $(FINAL)_max.spef $(FINAL)_min.spef 
 	done
 	cp $(FINAL).gds $(BLOCK_VIEWS)/$(TOP).gds
 	cp $(FINAL).v $(BLOCK_VIEWS)/$(TOP).v
-	cp $(FINAL)_max.spef $(BLOCK_VIEWS)/$(TOP)_max.spef
-	cp $(FINAL)_min.spef $(BLOCK_VIEWS)/$(TOP)_min.spef
 	@$(MAKE) --no-print-directory views-power
 	@ls $(BLOCK_VIEWS)
 

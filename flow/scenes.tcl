@@ -60,10 +60,10 @@ proc set_rc_corners {} {
 }
 
 # Extracted wires at each scene's corner: the extraction's own SPEF, with copies whose capacitance unit
-# carries the corner's scale (SPEF_max for the slow corner, SPEF_min for the fast one). The constraints
-# are read again on them, as sign-off reads them after its parasitics.
-proc read_extracted {spef} {
+# carries the corner's scale (SPEF_max for the slow corner, SPEF_min for the fast one).
+proc write_corner_spefs {spef} {
     global rc_scale
+    set copies {}
     foreach {corner side} {slow max fast min} {
         set copy [file rootname $spef]_$side.spef
         set in [open $spef]
@@ -81,6 +81,14 @@ proc read_extracted {spef} {
         if {!$unit_seen} {
             error "$spef has no capacitance unit of 1 PF"
         }
+        lappend copies $corner $copy
+    }
+    return $copies
+}
+
+# The constraints are read again on the extracted wires, as sign-off reads them after its parasitics.
+proc read_extracted {spef} {
+    foreach {corner copy} [write_corner_spefs $spef] {
         foreach mode {func shift} {
             read_spef -corner ${mode}_$corner $copy
         }

@@ -9,18 +9,20 @@ set work $::env(VIEWS_WORK)
 set_thread_count $::env(VIEWS_THREADS)
 file mkdir $views $work
 
-# one mode at one corner, with that corner's parasitics
+# one mode at one corner, with that corner's parasitics of the views
 read_db $build/14_final.odb
 if {$corner eq "slow"} {
     set libs $slow_libs
-    set spef $build/14_final_max.spef
+    set spef $views/${top}_max.spef
 } else {
     set libs $fast_libs
-    set spef $build/14_final_min.spef
+    set spef $views/${top}_min.spef
 }
 foreach lib $libs {
     read_liberty $lib
 }
+source $kit_platform/setRC.tcl
+read_spef $spef
 
 # The timing model would count the driving cell of the clock port into every arc, so it is made from a
 # copy of the constraints without driving cells; the SoC sets its own.
@@ -40,11 +42,11 @@ close $out
 if {![llength $drivers]} {
     error "no set_driving_cell line in [dict get $sdc_files $mode]"
 }
+# The constraints come after the parasitics, so that the reference pin near the mean arrival is chosen
+# on the extracted clock tree, as sign-off chooses it.
 set clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-source $kit_platform/setRC.tcl
-read_spef $spef
 
 # timing model
 write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $views/${top}_${mode}_$corner.lib
