@@ -10,6 +10,7 @@ source $kit_platform/setRC.tcl
 if {[file exists $build/$stage.spef]} {
     read_spef $build/$stage.spef
 } else {
+    set_extraction_rules_file $kit_platform/rcx_patterns.rules
     estimate_parasitics -placement
 }
 set block [ord::get_db_block]
