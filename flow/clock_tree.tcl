@@ -1,15 +1,20 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/clock_taps.tcl
 
 load_scenes 6_placed
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Estimates foretell extraction from here on, for the builder too. Plain estimates put the gated
+# branches in another order than the routed block has.
+set_extraction_rules_file $kit_platform/rcx_patterns.rules
 estimate_parasitics -placement
 
 # memory clock pins
 # The memories are clocked ahead of the register leaves, which gains their read paths the lead and covers
 # most of their input hold. Their clock pins leave the clock net now, so that the tree is balanced over the
-# registers alone, and are hung from an earlier point of the tree afterwards.
+# registers alone, and get trunks of their own afterwards.
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -21,124 +26,314 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $memory_clock_pins] memory clock pins wait for the tree"
 
+# clock gates
+# The builder moves a gate towards the branch that feeds it, which left the tile buffer's unit gate
+# over 500 um from its registers. Each gate goes to the centre of the pins that it drives and is held there
+# while the tree is built.
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set sum_x [expr {$sum_x + [$box xCenter]}]
+        set sum_y [expr {$sum_y + [$box yCenter]}]
+        incr loads
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($sum_x / $loads - [$master getWidth] / 2)}] \
+        [expr {round($sum_y / $loads - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    lappend clock_gates $inst
+}
+detailed_placement
+foreach gate $clock_gates {
+    $gate setPlacementStatus FIRM
+}
+puts "clock tree: [llength $clock_gates] clock gates placed at their loads"
+
 # The kit's fanout limit of 8 binds the tree too, so the leaf clusters stay at 8 sinks. The skew bound
 # keeps the builder from spending skew on timing.
 set_cts_config -sink_clustering_size 8
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew -no_inverters
+foreach gate $clock_gates {
+    $gate setPlacementStatus PLACED
+}
+
+# Clock wires that go round a macro are far longer than their estimates, which put the tile buffer's
+# branches 0.2 ns late on the routed block. The balance and the taps therefore read the tree from a
+# global route, which follows every change.
+route_globally
+estimate_parasitics -global_routing
+
+# branch balance
+# The builder balances gated branches against each other only coarsely, which left the command
+# parser's gates 0.3 ns ahead of the tile buffer's on the routed block. A buffer goes ahead of a gate,
+# or ahead of a group of free registers on one net, while the mean arrival of its registers, and of
+# those behind every gate below it, stays short of the latest branch by more than the tolerance, which
+# is about half a buffer's delay.
+proc branch_loads {net} {
+    set flops {}
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lassign [branch_loads [[$inst findITerm X] getNet]] more_flops more_gates
+            lappend flops {*}$more_flops
+            lappend gates {*}$more_gates
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend gates $inst
+        } elseif {[$inst findITerm SCD] ne "NULL"} {
+            lappend flops $iterm
+        }
+    }
+    list $flops $gates
+}
+
+proc free_groups {net} {
+    set groups {}
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend groups {*}[free_groups [[$inst findITerm X] getNet]]
+        } elseif {[$inst findITerm SCD] ne "NULL"} {
+            lappend flops $iterm
+        }
+    }
+    if {[llength $flops]} {
+        lappend groups $flops
+    }
+    return $groups
+}
+
+proc pin_name {iterm} {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set sum [expr {$sum + [get_property [get_pins [pin_name $iterm]] arrival_max_rise]}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+
+proc delay_ahead {pins cell x y} {
+    global block
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {pin_name $iterm}] \
+        -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+        -buffer_name clock_delay -net_name clknet_delay]
+    lappend ::delay_cells [$block findInst [get_full_name $buffer]]
+}
+
+proc latest {gate} {
+    global below means
+    set latest [dict get $means $gate]
+    foreach inner [dict get $below $gate] {
+        set latest [expr {max($latest, [latest $inner])}]
+    }
+    return $latest
+}
+
+proc inside {gate} {
+    global below
+    set found [list $gate]
+    foreach inner [dict get $below $gate] {
+        lappend found {*}[inside $inner]
+    }
+    return $found
+}
+
+set port_net [[$block findBTerm clk] getNet]
+set root [lindex [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+set root_net [[$root findITerm X] getNet]
+set delay_cells {}
+for {set round 1} {$round <= 12} {incr round} {
+    set below {}
+    set means {}
+    foreach gate $clock_gates {
+        lassign [branch_loads [[$gate findITerm GCLK] getNet]] flops gates
+        dict set below $gate $gates
+        dict set means $gate [expr {[llength $flops] ? [mean_arrival $flops] : 0.0}]
+    }
+    set groups [free_groups $root_net]
+    if {$round == 1} {
+        set target [tcl::mathfunc::max {*}[dict values $means] {*}[lmap group $groups {mean_arrival $group}]]
+        puts [format "clock tree: branches balanced to %.3f ns" $target]
+    }
+
+    # Gates go from the root down. A gate whose branch moved in this round waits for the next one, with
+    # every gate behind it.
+    set inner_gates [concat {*}[dict values $below]]
+    set order [lmap gate $clock_gates { expr {$gate in $inner_gates ? [continue] : $gate} }]
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        lappend order {*}[dict get $below [lindex $order $index]]
+    }
+    set moved {}
+    set inserted 0
+    global_route -start_incremental
+    foreach gate $order {
+        if {$gate in $moved || $target - [latest $gate] <= $branch_tolerance} continue
+        lassign [$gate getLocation] x y
+        delay_ahead [list [$gate findITerm CLK]] $branch_delay_cell $x $y
+        lappend moved {*}[inside $gate]
+        incr inserted
+    }
+    # Free registers on one net can lie far apart, so their delay is a copy of the net's driver beside it.
+    foreach group $groups {
+        if {$target - [mean_arrival $group] <= $branch_tolerance} continue
+        set driver [driver_of [[lindex $group 0] getNet]]
+        lassign [$driver getLocation] x y
+        delay_ahead $group [[$driver getMaster] getName] $x $y
+        incr inserted
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    if {!$inserted} break
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+foreach cell $delay_cells {
+    $cell setDoNotTouch 1
+    [[$cell findITerm X] getNet] setDoNotTouch 1
+}
+puts "clock tree: [llength $delay_cells] delay buffers ahead of early branches in [expr {$round - 1}] rounds"
+
 read_modes_on_tree
-estimate_parasitics -placement
+estimate_parasitics -global_routing
+puts [format "clock tree: register mean %.3f ns" [register_clock_mean]]
 
-# register leaves
-# Clock gates are no leaves; a pin that no clock reaches in this mode has no arrival.
-proc late_arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-set leaf_sum 0.0
-set leaves 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} continue
-    set arrival [late_arrival $pin]
-    if {![string is double -strict $arrival] || $arrival < 0} continue
-    set leaf_sum [expr {$leaf_sum + $arrival}]
-    incr leaves
-}
-set leaf_mean [expr {$leaf_sum / $leaves}]
-puts [format "clock tree: %d register leaves, mean late arrival %.3f ns" $leaves $leaf_mean]
-
-# memory taps
-# Each memory gets a clock buffer beside its clock pin, driven from the tree net whose arrival, with
-# that buffer and its wire, lands nearest the lead ahead of the leaves.
+# memory trunks
+# A trunk of buffers runs from the clock port down the centre and along each memory pair's channel, and
+# ends in a ladder of buffers beside the pair's clock pins, from which each memory's tap buffer takes
+# the stage that lands nearest the lead. The tree carries no memory load. Taps hung on branches of the
+# tree drove wires of up to 1,300 um, which made every register behind those branches late.
+lassign [$root getLocation] root_x root_y
+set trunk_master [[ord::get_db] findMaster $memory_trunk_cell]
 set tap_master [[ord::get_db] findMaster $memory_clock_buffer]
-# Only buffers on the free clock, ahead of every clock gate, may feed a memory.
-proc on_free_clock {net} {
-    while 1 {
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
-    }
+set ladder_master [[ord::get_db] findMaster $memory_ladder_cell]
+set trunk_cells {}
+set trunk_nets {}
+# An instance and a net of one name confuse sign-off's reading of the parasitics, so nets take the
+# prefix clknet_.
+proc trunk_cell {master name x y input} {
+    global block trunk_cells trunk_nets
+    set cell [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $input
+    [$cell findITerm X] connect $net
+    $cell setLocation [expr {round($x)}] [expr {round($y)}]
+    $cell setPlacementStatus PLACED
+    lappend trunk_cells $cell
+    lappend trunk_nets $net
+    return $net
 }
-set tree_drivers {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![on_free_clock $net]} continue
-    lassign [$inst getLocation] x y
-    set arrival [late_arrival [get_pins [$inst getName]/X]]
-    if {[string is double -strict $arrival] && $arrival >= 0} {
-        lappend tree_drivers [list $net $arrival $x $y]
-    }
-}
-puts "clock tree: [llength $tree_drivers] tree buffers to tap from"
+global_route -start_incremental
+set trunk_root [trunk_cell $trunk_master memory_clock_root [expr {$root_x + 5 * $dbu}] $root_y $port_net]
 
-# Each tap tries the few tree nets whose arrival, with an estimate of the tap buffer and its wire,
-# lands nearest the lead, and keeps the one that the timer puts nearest.
-set target [expr {$leaf_mean - $memory_clock_lead}]
-set taps {}
-foreach iterm $memory_clock_pins {
-    set name [[$iterm getInst] getName]
-    set box [$iterm getBBox]
-    set tap [odb::dbInst_create $block $tap_master "[string map {. _} $name]_clock_tap"]
-    set tap_net [odb::dbNet_create $block "[string map {. _} $name]_clock"]
-    $tap_net setSigType CLOCK
-    [$tap findITerm X] connect $tap_net
-    $iterm connect $tap_net
-    set step [expr {round(($halo_pin_edge + 2.0) * $dbu)}]
-    set tap_y [expr {[[$iterm getInst] getOrient] eq "R0" ? [$box yMin] - $step : [$box yMax] + $step}]
-    $tap setLocation [expr {[$box xCenter] - [$tap_master getWidth] / 2}] $tap_y
-    $tap setPlacementStatus PLACED
-    dict set taps $name [list $iterm $tap]
+set pairs {}
+set unpaired [lmap iterm $memory_clock_pins { $iterm getInst }]
+while {[llength $unpaired]} {
+    set first [lindex $unpaired 0]
+    set unpaired [lrange $unpaired 1 end]
+    set first_box [[$first findITerm A_CLK] getBBox]
+    set partner ""
+    foreach other $unpaired {
+        set box [[$other findITerm A_CLK] getBBox]
+        if {abs([$box xCenter] - [$first_box xCenter]) + abs([$box yCenter] - [$first_box yCenter]) < 300 * $dbu} {
+            set partner $other
+        }
+    }
+    set pair [list $first]
+    if {$partner ne ""} {
+        lappend pair $partner
+        set unpaired [lsearch -all -inline -not -exact $unpaired $partner]
+    }
+    lappend pairs $pair
+}
+
+set ladder_pitch [expr {3 * $dbu}]
+foreach pair $pairs {
+    set pin_x [[[[lindex $pair 0] findITerm A_CLK] getBBox] xCenter]
+    set channel_y [expr {[tcl::mathop::+ {*}[lmap memory $pair { [[$memory findITerm A_CLK] getBBox] yCenter }]] / [llength $pair]}]
+    set toward [expr {$root_x > $pin_x ? 1 : -1}]
+    set prefix [string map {. _} [[lindex $pair 0] getName]]
+    set ladder_x [expr {$pin_x + $toward * (15 * $dbu + ($memory_ladder_stages - 1) * $ladder_pitch)}]
+
+    # trunk buffers along the centre, then the channel
+    set length [expr {abs($root_y - $channel_y) + abs($root_x - $ladder_x)}]
+    set net $trunk_root
+    set count [expr {int(ceil(double($length) / ($memory_trunk_step * $dbu)))}]
+    for {set index 1} {$index < $count} {incr index} {
+        set along [expr {double($length) * $index / $count}]
+        set down [expr {abs($root_y - $channel_y)}]
+        if {$along <= $down} {
+            set x $root_x
+            set y [expr {$root_y + ($channel_y > $root_y ? $along : -$along)}]
+        } else {
+            set x [expr {$root_x + ($ladder_x > $root_x ? 1 : -1) * ($along - $down)}]
+            set y $channel_y
+        }
+        set net [trunk_cell $trunk_master ${prefix}_trunk_$index $x $y $net]
+    }
+
+    # ladder from the trunk's end towards the clock pins
+    for {set index 0} {$index < $memory_ladder_stages} {incr index} {
+        set net [trunk_cell $ladder_master ${prefix}_ladder_$index \
+            [expr {$ladder_x - $toward * $index * $ladder_pitch}] $channel_y $net]
+    }
+
+    # one tap buffer beside each clock pin, first on the ladder's middle stage
+    set middle [[[$block findInst ${prefix}_ladder_[expr {$memory_ladder_stages / 2}]] findITerm X] getNet]
+    foreach memory $pair {
+        set iterm [$memory findITerm A_CLK]
+        set box [$iterm getBBox]
+        set name [string map {. _} [$memory getName]]
+        set tap [odb::dbInst_create $block $tap_master ${name}_clock_tap_[expr {$memory_ladder_stages / 2}]]
+        set tap_net [odb::dbNet_create $block ${name}_clock]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $middle
+        [$tap findITerm X] connect $tap_net
+        $iterm connect $tap_net
+        set step [expr {round(($halo_pin_edge + 2.0) * $dbu)}]
+        set tap_y [expr {[$memory getOrient] eq "R0" ? [$box yMin] - $step : [$box yMax] + $step}]
+        $tap setLocation [expr {[$box xCenter] - [$tap_master getWidth] / 2}] $tap_y
+        $tap setPlacementStatus PLACED
+        lappend trunk_cells $tap
+        lappend trunk_nets $tap_net
+    }
+    puts "clock tree: [llength $pair] memories on a trunk of $count buffers and a ladder of $memory_ladder_stages"
 }
 detailed_placement
-
-# A second sweep sees the load of the other taps.
-foreach sweep {1 2} {
-dict for {name entry} $taps {
-    lassign $entry iterm tap
-    lassign [$tap getLocation] tap_x tap_y
-    set ranked {}
-    foreach driver $tree_drivers {
-        lassign $driver net arrival x y
-        set reach [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
-        set landing [expr {$arrival + $memory_tap_delay + $reach * $memory_tap_delay_per_um}]
-        lappend ranked [list [expr {abs($landing - $target)}] $net]
-    }
-    set input [$tap findITerm A]
-    set best ""
-    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 [expr {$memory_tap_trials - 1}]] {
-        set net [lindex $candidate 1]
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set landed [late_arrival [get_pins $name/A_CLK]]
-        if {$best eq "" || abs($landed - $target) < abs([lindex $best 1] - $target)} {
-            set best [list $net $landed]
-        }
-    }
-    lassign $best net landed
-    $input disconnect
-    $input connect $net
-    puts [format "clock tree: sweep %d, %s taps %s" $sweep $name [$net getName]]
+global_route -end_incremental
+foreach cell $trunk_cells {
+    $cell setDoNotTouch 1
 }
+foreach net $trunk_nets {
+    $net setDoNotTouch 1
 }
-estimate_parasitics -placement
-dict for {name entry} $taps {
-    set landed [late_arrival [get_pins $name/A_CLK]]
+# The second pass sees the load of the moved taps.
+foreach pass {1 2} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    retune_memory_taps
+    global_route -end_incremental
+}
+estimate_parasitics -global_routing
+set leaf_mean [register_clock_mean]
+foreach iterm $memory_clock_pins {
+    set name [[$iterm getInst] getName]
+    set landed [get_property [get_pins $name/A_CLK] arrival_max_rise]
     puts [format "clock tree: %s clock at %.3f ns, %.3f ns ahead of the leaves" $name $landed [expr {$leaf_mean - $landed}]]
-}
-dict for {name entry} $taps {
-    [lindex $entry 1] setDoNotTouch 1
 }
 global_connect
 

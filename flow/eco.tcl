@@ -55,6 +55,7 @@ remove_fillers
 global_route -start_incremental
 repair_after_tree
 detailed_placement
+source [file dirname [info script]]/clock_taps.tcl; retune_memory_taps
 
 set touched {}
 set present {}

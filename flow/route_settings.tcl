@@ -1,12 +1,17 @@
 # clock tree
 set clock_max_skew 0.15
 set memory_clock_buffer sg13g2_buf_8
-# lead of the memory clock pins over the register leaves, in ns, and the estimate of the tap buffer
-# with its wire that chooses the tap
+# lead of the memory clock pins over the register leaves, in ns
 set memory_clock_lead 0.5
-set memory_tap_delay 0.12
-set memory_tap_delay_per_um 0.0004
-set memory_tap_trials 8
+
+# clock balance: memory trunks and ladders, and delay ahead of early clock gates
+# A ladder stage takes about 0.08 ns at the slow corner, so the taps land within half of that.
+set memory_trunk_cell sg13g2_buf_16
+set memory_trunk_step 500.0
+set memory_ladder_cell sg13g2_buf_2
+set memory_ladder_stages 16
+set branch_delay_cell sg13g2_buf_1
+set branch_tolerance 0.05
 
 # repair after the tree
 # Sign-off's extraction reads long wires slower than the estimates, and a memory data pin whose
