@@ -5,7 +5,7 @@ set memory_clock_buffer sg13g2_buf_8
 set memory_clock_lead 0.5
 
 # clock balance: memory trunks and ladders, and delay ahead of early clock gates
-# A ladder stage takes about 0.08 ns at the slow corner, so the taps land within half of that.
+# A ladder stage takes about 0.1 ns at the slow corner, so the taps land within about half of that.
 set memory_trunk_cell sg13g2_buf_16
 set memory_trunk_step 500.0
 set memory_ladder_cell sg13g2_buf_2
