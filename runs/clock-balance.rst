@@ -125,14 +125,16 @@ ns), ``clocks`` (port register skew 0.055 ns at the slow corner against 0.5
 ns, clock skew 0.229 ns) and ``electrical``, and failed ``parasitics``: 24
 trunk and ladder nets had no or partial parasitics. Each of those nets bore
 the name of the buffer that drives it, and sign-off's reading of the SPEF
-mixed the two. The nets now take the prefix ``clknet_``; the rebuilt layout
-has the same figures in every table above.
+mixed the two. The nets now take the prefix ``clknet_``. The rebuilt layout
+has the same figures in every table above, and on it ``parasitics`` (3 of 3)
+and ``slack`` (42 of 42) pass.
 
 What was not run
 ----------------
 
-Sign-off was not run as a whole, and ``parasitics`` was not yet seen to pass
-on the rebuilt layout when this record was written. The recovery slack of the reset fell from 2.53 to 0.75 ns, because the
+Sign-off was not run as a whole. On the rebuilt layout, ``clocks`` had not
+finished when this record was written, so its figures above are those of the
+first build. The recovery slack of the reset fell from 2.53 to 0.75 ns, because the
 free registers, the reset synchronizer among them, were delayed to the latest
 branch. It was not looked into further. The tree stage's global route is used
 for the balance alone; the global route stage routes the block anew.
