@@ -77,18 +77,30 @@ ir-sources:
 	    $(LAYOUT_QUERY) scripts/ir_sources.tcl > $(MEASURE_LOGS)/ir_sources.log 2>&1; \
 	    $(call verdict,ir_sources,$(MEASURE_LOGS)/ir_sources.log)
 
-# reset through the clear pins to the output ports, slow corner for the budget and fast for hold
+# reset through the clear pins to the output ports and to every register, memory and clock gate input,
+# slow corner for setup and fast for hold, each in a session of its own
+# Each corner reads the SPEF with sign-off's capacitance scale for it, 1.12 at the slow corner and 0.88 at
+# the fast one; an empty MEASURE_SPEF times the placed stage's estimate at both.
 CORNER_LIBS_slow := $(KIT_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(filter %_slow_1p08V_125C.lib,$(MEMORY_LIBS))
 CORNER_LIBS_fast := $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(filter %_fast_1p32V_m55C.lib,$(MEMORY_LIBS))
+MEASURE_SPEF_slow ?= $(if $(MEASURE_SPEF),$(MEASURE_STAGE)_max.spef)
+MEASURE_SPEF_fast ?= $(if $(MEASURE_SPEF),$(MEASURE_STAGE)_min.spef)
+CAP_SCALE_slow := 1.12
+CAP_SCALE_fast := 0.88
+RESET_REASONS ?= scripts/reset_reasons.txt
 reset-timing: $(CORNER_LIBS_slow) $(CORNER_LIBS_fast)
 	@mkdir -p $(MEASURE_LOGS)
-	@for corner in slow fast; do \
-	    libs="$(CORNER_LIBS_slow)"; [ $$corner = fast ] && libs="$(CORNER_LIBS_fast)"; \
-	    MEASURE_DEF=$(MEASURE_DEF) MEASURE_SPEF=$(MEASURE_SPEF) MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$$libs" \
-	        MEASURE_SDC=$(MEASURE_SDC) MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_CORNER=$$corner \
+	@status=0; \
+	for corner in slow fast; do \
+	    libs="$(CORNER_LIBS_slow)"; spef="$(MEASURE_SPEF_slow)"; scale=$(CAP_SCALE_slow); \
+	    [ $$corner = fast ] && { libs="$(CORNER_LIBS_fast)"; spef="$(MEASURE_SPEF_fast)"; scale=$(CAP_SCALE_fast); }; \
+	    MEASURE_DEF=$(MEASURE_DEF) MEASURE_SPEF="$$spef" MEASURE_CAP_SCALE=$$scale MEASURE_LEFS="$(KIT_LEFS)" \
+	        MEASURE_LIBS="$$libs" MEASURE_SDC=$(MEASURE_SDC) MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_CORNER=$$corner \
+	        MEASURE_REASONS=$(RESET_REASONS) MEASURE_SPEC=doc/spec.rst \
 	        $(LAYOUT_QUERY) scripts/reset_timing.tcl > $(MEASURE_LOGS)/reset_timing_$$corner.log 2>&1; \
-	    $(call verdict,reset_timing,$(MEASURE_LOGS)/reset_timing_$$corner.log) || exit 1; \
-	done
+	    $(call verdict,reset_timing,$(MEASURE_LOGS)/reset_timing_$$corner.log) || status=1; \
+	done; \
+	exit $$status
 
 # power ratios
 # Each run of the bench simulates the netlist and dumps the cells' pins over its window only.

@@ -2,12 +2,52 @@ set def $::env(MEASURE_DEF)
 set spef $::env(MEASURE_SPEF)
 set corner $::env(MEASURE_CORNER)
 set sdc $::env(MEASURE_SDC)
+set reasons_file $::env(MEASURE_REASONS)
+set spec $::env(MEASURE_SPEC)
 set least_ports 150
+set least_endpoints 10000
+set most_paths 200000
 
 proc fail {message} {
     puts "FAIL reset_timing: $message"
     exit 1
 }
+
+# reasons and the specification that they cite
+foreach file [list $reasons_file $spec] {
+    if {![file readable $file]} {
+        fail "cannot read $file"
+    }
+}
+set channel [open $spec]
+set spec_lines [split [read $channel] \n]
+close $channel
+
+set titles {}
+for {set line 1} {$line < [llength $spec_lines]} {incr line} {
+    set title [lindex $spec_lines [expr {$line - 1}]]
+    if {$title ne "" && [regexp {^([-=~^])\1+$} [lindex $spec_lines $line]]} {
+        lappend titles $title
+    }
+}
+
+# A reason line gives a class, a unit pattern and the reason, which ends by citing a section of the specification.
+set reasons {}
+set channel [open $reasons_file]
+foreach text [split [read $channel] \n] {
+    set text [string trim $text]
+    if {$text eq "" || [string index $text 0] eq "#"} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+(\S+)\s+(.*\(specification, section ([^)]+)\))$} $text -> class units reason title]} {
+        fail "cannot read the reason '$text' in $reasons_file"
+    }
+    if {[lsearch -exact $titles $title] < 0} {
+        fail "the reason for $class $units cites '$title', which is no section of $spec"
+    }
+    lappend reasons [list $class $units $reason]
+}
+close $channel
 
 # layout at one corner
 # A placed layout has no clock tree yet, so it is timed with an ideal clock.
@@ -20,6 +60,25 @@ if {$spef ne ""} {
     append parasitics ", ideal clock"
 }
 
+# The corner's SPEF carries the sign-off's capacitance scale in its unit line, so a nominal or
+# swapped file is refused here rather than timed.
+if {$spef ne ""} {
+    set channel [open $spef]
+    set unit_line ""
+    for {set line 0} {$line < 40 && [gets $channel text] >= 0} {incr line} {
+        if {[regexp {^\*C_UNIT\s} $text]} {
+            set unit_line [string trim $text]
+            break
+        }
+    }
+    close $channel
+    set expected "*C_UNIT $::env(MEASURE_CAP_SCALE) PF"
+    if {$unit_line ne $expected} {
+        fail "$spef has '$unit_line' where the $corner corner needs '$expected'"
+    }
+    append parasitics ", $unit_line"
+}
+
 # The timer leaves the arcs from a clear pin to Q out by default, so these paths are untimed in every
 # other report. The synchronized reset launches at a clock edge and must reach every output port
 # through those arcs within the port's output budget, like any register output.
@@ -30,6 +89,7 @@ if {[llength $clear_pins] == 0} {
     fail "no clear pin found in $def"
 }
 set path_delay [expr {$corner eq "slow" ? "max" : "min"}]
+set misses {}
 
 # every output port that a clear pin reaches, with its worst path
 # The scan outputs are left out: they carry no transfer in mode func, and in shift test_mode takes the
@@ -61,6 +121,116 @@ puts "reset_timing: parasitics $parasitics"
 puts "reset_timing: $reached output ports reached through clear pins at the $corner corner ($path_delay),\
     worst slack [format %.3f $worst] ns at $worst_port"
 if {$worst < 0} {
-    fail "the reset through a clear pin misses $worst_port by [format %.3f [expr {-$worst}]] ns at the $corner corner"
+    lappend misses "the reset through a clear pin misses $worst_port by [format %.3f [expr {-$worst}]] ns at the $corner corner"
 }
-puts "PASS reset_timing: worst slack [format %.3f $worst] ns at the $corner corner ($path_delay), $reached ports"
+
+# every register, memory and clock gate input that a clear pin reaches
+# A cleared Q changes only when the clear asserts, just after the edge that asserts the internal reset,
+# and is captured at the next edge. Its release changes no Q, so the assertion is the only launch.
+# Paths that end on a clear pin are the release's recovery and removal checks, which sign-off times;
+# here they only mark the registers that the reset clears.
+set paths [find_timing_paths -through $clear_pins -path_delay $path_delay \
+    -group_path_count $most_paths -endpoint_path_count 1 -sort_by_slack]
+if {[llength $paths] >= $most_paths} {
+    fail "the search stopped at $most_paths paths, so some endpoints were left untimed"
+}
+set cleared {}
+foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "RESET_B"} {
+        dict set cleared [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+if {[dict size $cleared] == 0} {
+    fail "no register is cleared by the reset at the $corner corner"
+}
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [get_full_name $cell] 1
+}
+
+# groups by unit and kind of endpoint
+set groups {}
+foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set name [get_property $pin lib_pin_name]
+    if {$name eq "RESET_B"} {
+        continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    if {[get_property $cell is_memory]} {
+        set class memory
+    } elseif {[get_property $cell is_clock_gate]} {
+        set class gate
+    } elseif {![dict exists $registers $cell_name]} {
+        set class other
+    } elseif {$name in {SCD SCE}} {
+        set class scan
+    } elseif {[dict exists $cleared $cell_name]} {
+        set class cleared
+    } else {
+        set class uncleared
+    }
+    set unit [expr {[string first . $cell_name] > 0 ? [lindex [split $cell_name .] 0] : "top"}]
+    set group "$unit $class"
+    set slack [get_property $path slack]
+    if {![dict exists $groups $group]} {
+        dict set groups $group [list 0 $slack [get_full_name $pin]]
+    }
+    lassign [dict get $groups $group] count worst_slack worst_pin
+    if {$slack < $worst_slack} {
+        set worst_slack $slack
+        set worst_pin [get_full_name $pin]
+    }
+    dict set groups $group [list [expr {$count + 1}] $worst_slack $worst_pin]
+}
+
+set endpoints 0
+set explained 0
+set worst_path ""
+puts "reset_timing: registers, memories and clock gates reached through clear pins at the $corner corner ($path_delay):"
+puts [format "reset_timing: %-22s %9s %11s  %s" group endpoints "slack (ns)" "worst endpoint"]
+foreach group [lsort [dict keys $groups]] {
+    lassign [dict get $groups $group] count worst_slack worst_pin
+    incr endpoints $count
+    if {$worst_path eq "" || $worst_slack < $worst_path_slack} {
+        set worst_path $worst_pin
+        set worst_path_slack $worst_slack
+    }
+    puts [format "reset_timing: %-22s %9d %11.3f  %s" $group $count $worst_slack $worst_pin]
+    if {$worst_slack >= 0} {
+        continue
+    }
+    lassign $group unit class
+    set reason ""
+    foreach entry $reasons {
+        lassign $entry reason_class reason_units reason_text
+        if {$reason_class eq $class && [string match $reason_units $unit]} {
+            set reason $reason_text
+            break
+        }
+    }
+    if {$reason eq ""} {
+        lappend misses "$group misses $worst_pin by [format %.3f [expr {-$worst_slack}]] ns at the $corner corner and has no reason"
+    } else {
+        incr explained
+        puts "reset_timing:   below zero, does not matter: $reason"
+    }
+}
+if {$endpoints < $least_endpoints} {
+    fail "only $endpoints endpoints are reached through a clear pin at the $corner corner, expected at least $least_endpoints"
+}
+report_checks -through $clear_pins -to $worst_path -path_delay $path_delay -fields {slew cap fanout} -digits 3
+
+if {[llength $misses] > 0} {
+    foreach miss $misses {
+        puts "FAIL reset_timing: $miss"
+    }
+    exit 1
+}
+puts "PASS reset_timing: worst slack [format %.3f $worst] ns at the $corner corner ($path_delay), $reached ports;\
+    $endpoints endpoints in [dict size $groups] groups, $explained below zero with a reason"
