@@ -468,6 +468,16 @@ released, ``s_cmd_tready``, ``m_axi_rready``, ``m_axi_arvalid`` and
 it is in reset. After power-up the outputs are unknown until the internal
 reset is first asserted.
 
+The clear pins also reach the data inputs of other registers, the memories
+and the clock gates through logic. Only the assertion launches on these
+paths, because a release leaves every Q at its reset value until the next
+edge. They are timed like register paths launched at edge E1 + 1, for setup
+at the slow corner and for hold at the fast corner. A miss is allowed only
+where the capturing register ignores what it takes at edge E1 + 2. A register
+that the reset clears is still held at that edge. The lanes' data registers
+have no reset, and what they hold is read only after a new load behind a
+valid bit that the reset clears. Every other endpoint meets both checks.
+
 A reset ends every frame, empties the tile buffer, frees both banks, clears
 the pending error and returns the configuration to its reset values: W, H,
 bases and pitch 0, no ``BASES`` packet loaded and every profile entry 0.

@@ -190,3 +190,7 @@ Known weaknesses
   and it is off with ``test_mode``.
 * The "ready within 8 cycles" of ``test=config`` is the bench's reading of
   the specification's "the command port stays ready".
+* ``make reset-timing`` lets the paths from the clear pins miss setup into
+  the lanes' data registers at edge E1 + 2, because those registers are read
+  only after a new load. That rests on the RTL's structure and was neither
+  proved nor simulated with delays.
