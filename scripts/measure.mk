@@ -90,7 +90,7 @@ CAP_SCALE_fast := 0.88
 RESET_REASONS ?= scripts/reset_reasons.txt
 reset-timing: $(CORNER_LIBS_slow) $(CORNER_LIBS_fast)
 	@mkdir -p $(MEASURE_LOGS)
-	@status=0; \
+	@failed=0; \
 	for corner in slow fast; do \
 	    libs="$(CORNER_LIBS_slow)"; spef="$(MEASURE_SPEF_slow)"; scale=$(CAP_SCALE_slow); \
 	    [ $$corner = fast ] && { libs="$(CORNER_LIBS_fast)"; spef="$(MEASURE_SPEF_fast)"; scale=$(CAP_SCALE_fast); }; \
@@ -98,9 +98,9 @@ reset-timing: $(CORNER_LIBS_slow) $(CORNER_LIBS_fast)
 	        MEASURE_LIBS="$$libs" MEASURE_SDC=$(MEASURE_SDC) MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_CORNER=$$corner \
 	        MEASURE_REASONS=$(RESET_REASONS) MEASURE_SPEC=doc/spec.rst \
 	        $(LAYOUT_QUERY) scripts/reset_timing.tcl > $(MEASURE_LOGS)/reset_timing_$$corner.log 2>&1; \
-	    $(call verdict,reset_timing,$(MEASURE_LOGS)/reset_timing_$$corner.log) || status=1; \
+	    $(call verdict,reset_timing,$(MEASURE_LOGS)/reset_timing_$$corner.log) || failed=1; \
 	done; \
-	exit $$status
+	exit $$failed
 
 # power ratios
 # Each run of the bench simulates the netlist and dumps the cells' pins over its window only.

@@ -192,7 +192,8 @@ foreach path $paths {
 set endpoints 0
 set explained 0
 set worst_path ""
-puts "reset_timing: registers, memories and clock gates reached through clear pins at the $corner corner ($path_delay):"
+puts "reset_timing: registers, memories and clock gates reached through clear pins at the $corner corner ($path_delay),\
+    [dict size $cleared] registers cleared by the reset:"
 puts [format "reset_timing: %-22s %9s %11s  %s" group endpoints "slack (ns)" "worst endpoint"]
 foreach group [lsort [dict keys $groups]] {
     lassign [dict get $groups $group] count worst_slack worst_pin
