@@ -131,14 +131,14 @@ clock-report: $(FINAL).odb
 # sign-off from a clean checkout: every stage to the GDS, then the whole run in the background;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-# The whole run takes about 25 minutes. The own measurements, views, clock report and the final
-# netlist's equivalence proof follow it, and a failure of any of them fails the target once all have run.
+# The whole run takes about 25 minutes. The own measurements, views with their read-back, clock report and
+# the final netlist's equivalence proof follow it, and a failure of any of them fails the target once all have run.
 signoff: $(FINAL).gds $(FINAL).png
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -2 $(BUILD)/signoff.log; \
 	$(MAKE) --no-print-directory measure || status=1; \
-	$(MAKE) --no-print-directory views clock-report equivalence-final || status=1; \
+	$(MAKE) --no-print-directory views views-check clock-report equivalence-final || status=1; \
 	exit $$status
 
 # timing and limits alone, between layouts, in a folder of its own
