@@ -73,7 +73,7 @@ $(KEYS)/9_global_route.key: $(FLOW_DIR)/8_tree_repair.odb flow/global_route.tcl 
 $(KEYS)/10_antennas.key: $(FLOW_DIR)/9_global_route.odb flow/antennas.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/11_fill.key: $(FLOW_DIR)/10_antennas.odb flow/fill.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/12_detailed_route.key: $(FLOW_DIR)/11_fill.odb flow/detailed_route.tcl $(ROUTE_COMMON) $(SDC_MODES)
-$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl flow/clock_rehook.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/14_final.key: $(FLOW_DIR)/13_eco.odb flow/final.tcl $(ROUTE_COMMON) $(SDC_MODES)
 
 $(FLOW_DIR)/%.odb: $(KEYS)/%.key

@@ -55,9 +55,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+source [file dirname [info script]]/clock_taps.tcl
+source [file dirname [info script]]/clock_rehook.tcl
+puts "eco: [rehook_late_subtrees] late clock subtrees hung from earlier buffers"
 repair_after_tree
 detailed_placement
-source [file dirname [info script]]/clock_taps.tcl; retune_memory_taps
+retune_memory_taps
 
 set touched {}
 set present {}

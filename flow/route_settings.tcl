@@ -12,6 +12,11 @@ set memory_ladder_cell sg13g2_buf_2
 set memory_ladder_stages 16
 set branch_delay_cell sg13g2_buf_1
 set branch_tolerance 0.05
+# A subtree whose registers all come later than this behind the mean on the routed block is hung from an
+# earlier buffer of its branch, by an estimate of the clock wire's delay at the slow corner, in ns per um.
+set late_subtree_tolerance 0.08
+set clock_wire_delay_per_um 0.0004
+set rehook_reach 600.0
 
 # rc corners
 # Sign-off extracts with the kit's rules and times the slow corner with every capacitance 12% over

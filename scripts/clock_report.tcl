@@ -7,7 +7,9 @@ set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $kit_platform/setRC.tcl
-if {[file exists $build/$stage.spef]} {
+if {[file exists $build/${stage}_max.spef]} {
+    read_spef $build/${stage}_max.spef
+} elseif {[file exists $build/$stage.spef]} {
     read_spef $build/$stage.spef
 } else {
     set_extraction_rules_file $kit_platform/rcx_patterns.rules
