@@ -8,7 +8,8 @@ plans, and the design's own hazards. Each finding below was shown with a
 failing case. DR-11 and DR-12 come from the review of the clock gating
 change that the first routed power measurement called for, and DR-13 and
 DR-14 from a second reading of the plan's reset and command rules against a
-reset of the block alone. Severity S is serious and M minor. The fixes are part of the
+reset of the block alone. DR-15 and DR-16 come from the review of the reset
+and clock distribution after the first signed-off layout. Severity S is serious and M minor. The fixes are part of the
 specification.
 
 .. list-table::
@@ -152,6 +153,34 @@ specification.
        limits and bases or pitch off the 32-byte grid were already rejected.
      - the model's test of a frame start after reset, the parser's unit
        bench and the ``test=config`` part of the run ``test=errors``
+   * - DR-15
+     - M
+     - The plan left the main reset net to the design-rule repair, which
+       strung about 5,500 clear pins on chains of up to 28 buffers. Every
+       repair rebuilt them longer, and the recovery check at sign-off's
+       slow corner, with 12% more capacitance than the flow's timing, forced
+       a setup margin of 0.35 ns on the whole design only to cover them.
+     - A planned reset tree under the synchronizer: the loads are split at
+       the median of their longer side into groups of eight, with a buffer at
+       each group's centre, four levels deep and kept out of every repair.
+       The flow now times and repairs at sign-off's RC corners, with a setup
+       guard band of 0.05 ns.
+     - the floorplan check ``reset_tree`` (at most ten buffers to any clear
+       pin; it fails on the previous placed layout and on a bad input), and
+       the recovery and removal checks of sign-off on run ``route-closure``
+   * - DR-16
+     - M
+     - The memory clock taps hung on tree buffers up to 1,300 um away and
+       were not set again after repair, and the tree builder moved clock
+       gates towards their feeding branch, up to 620 um from their
+       registers. On the routed block the registers spread by 0.60 ns and the
+       memory leads ranged from 0.51 to 1.04 ns against the planned 0.5 ns.
+     - Clock gates at the centre of their registers, early branches delayed
+       to the latest, late routed subtrees hung from earlier buffers, and the
+       memories on trunks and ladders of their own, with the taps set again
+       after the last repair.
+     - ``make clock-report`` and sign-off's ``clocks`` check on run
+       ``route-closure``
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full

@@ -613,8 +613,17 @@ SoC. The static drop stays within 3% on VDD and on VSS, with the grid fed at
 the crossings of the TopMetal1 straps with the SoC's TopMetal2 straps.
 
 The clock enters at the north centre and runs down a trunk in the centre,
-with branches into each macro channel and the lane region. Clock gates sit
-beside their registers.
+with branches into each macro channel and the lane region. Each clock gate
+is placed at the centre of the registers it drives before the tree is built.
+The tree builder balances the gated branches against each other only
+coarsely, so a buffer is put ahead of every branch that arrives early, until
+all branches lie within 0.05 ns of the latest one. A subtree that a long
+routed wire makes late is hung from an earlier buffer of its own branch after
+routing. The memories are kept off the register tree. Each pair of memories
+gets a trunk of its own from the clock port and a ladder of 16 small buffers,
+and each memory's clock buffer takes the ladder stage that brings its clock
+pin nearest 0.5 ns ahead of the register mean. These taps are set again
+after the last repair.
 
 The reset synchronizer sits at the middle of the output registers, just
 above the south band, and ``rst_n`` crosses the block from its north pin to
@@ -623,7 +632,13 @@ buffer trees. A tree of three levels, eight loads to a buffer, feeds the
 clear pins of the registers that drive the output ports, so that the reset
 reaches the ports within their budgets in the cycle in which it is applied.
 The main tree feeds every other register and has only to meet recovery
-before the next edge.
+before the next edge. It is planned like the branch. Its loads are split at
+the median of their longer side until each group holds eight, and a buffer
+stands at the centre of each group, so four levels serve about 5,500 clear
+pins. No clear pin lies more than ten buffers behind the synchronizer. Both
+trees are kept out of every later repair, and their nets above the last
+level are routed at twice the spacing, because they run hundreds of microns
+beside switching signals.
 
 Power
 -----
