@@ -235,10 +235,12 @@ after a rising edge of ``clk``, within their output budgets. The transfers
 at the first rising edge that samples ``rst_n`` low and at the edge after it
 are ordinary. From the next edge on, ``s_cmd_tready``,
 ``m_axi_rready``, ``m_axi_arvalid`` and ``m_pix_tvalid`` are low until the
-reset ends, so no port takes a transfer. The configuration returns to its
-reset values, the pending error is cleared and any frame in progress is
-abandoned with no further output beats. The exact cycles are given in the
-specification's section Reset.
+reset ends, so no port takes a transfer. ``s_cmd_tready`` rises just after
+the third rising edge that samples ``rst_n`` high, so the first command word
+can be taken at the fourth. The configuration returns to its reset values,
+the pending error is cleared and any frame in progress is abandoned with no
+further output beats. The exact cycles are given in the specification's
+section Reset.
 
 Integration notes
 -----------------

@@ -447,10 +447,15 @@ first edge after it to sample ``rst_n`` high.
 event                                    time
 =======================================  ========================================
 internal reset asserted                  just after edge E1 + 1
-handshake outputs low at the ports       at every edge from E1 + 2 until the
-                                         internal reset is released
+handshake outputs low at the ports       at every edge from E1 + 2 to R1 + 2
 internal reset released                  just after edge R1 + 1
+``s_cmd_tready`` rises                   just after edge R1 + 2
 =======================================  ========================================
+
+The first command word after a reset is therefore taken at edge R1 + 3 at
+the earliest. With ``test_mode`` the internal reset is ``rst_n`` itself, and
+``s_cmd_tready`` rises just after the first edge that follows the rise of
+``rst_n``.
 
 A low pulse of ``rst_n`` that no rising edge samples has no effect. A pulse
 that one edge samples resets the whole block for at least one cycle. The
@@ -512,6 +517,42 @@ the command word registers on ``s_cmd_tvalid``, each gated with its own
 registered ready through one gate. Their enables therefore take the port's
 input budget, and leave more than 3 ns at the clock gate. At least 90% of the
 flops are behind a gate.
+
+The gates that ``clk`` feeds directly open as follows (26 gates at three
+lanes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - gate
+     - open for the next edge after
+   * - ``u_cmd`` word registers
+     - a command word taken
+   * - ``u_cmd`` body word staging (seven gates)
+     - a body word in the gate's slot
+   * - ``u_cmd`` geometry and bases registers
+     - a ``GEOMETRY`` or ``BASES`` packet accepted
+   * - ``u_cmd`` profile table (eight gates)
+     - a ``PROFILE`` packet accepted for that profile
+   * - ``u_axi_rd`` unit, address and read data registers
+     - a frame start, a burst loaded or issued, a slot released, a read
+       beat taken
+   * - ``u_tile_buf`` unit
+     - a frame start, a read beat, a queued beat, a macro access, a
+       hand-out due or in progress
+   * - ``u_lane[L]`` unit
+     - a tile claimed, until its last row has left the lane
+   * - ``u_raster`` unit
+     - a frame start, a row notice, a lane write, a full or draining bank,
+       a beat in the output pipeline or on ``m_pix``
+
+Every one of these gates also passes every edge from E1 + 2 to R1 + 2 of a
+reset (with ``test_mode``, from the first edge after ``rst_n`` falls to the
+first edge after it rises). The flops behind the gates thereby take their
+reset values in a simulation that starts with the internal reset already
+low, where no falling edge reaches their clear. With no command word offered
+and no read data, none of the gates passes an edge from R1 + 3 on.
 
 Operand isolation holds the dequantizer and transform inputs still for idle
 lanes and zero-width coefficients. A zero-width coefficient keeps its input
