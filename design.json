@@ -45,7 +45,7 @@
       "+test=workload +seed=1 +min_rate=12000",
       "+test=idle +seed=1",
       "+test=quarter +seed=1",
-      "+test=reset +seed=2",
+      "+test=reset +seed=2 +verilator+rand+reset+2",
       "+test=pressure +seed=3",
       "+test=packets +seed=4",
       "+test=errors +seed=5",
