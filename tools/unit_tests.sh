@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tools/unit_tests.sh [poppy|verilator|all]
+# usage: tools/unit_tests.sh [poppy|verilator|probe|all]
 set -u
 cd "$(dirname "$0")/.."
 
@@ -92,6 +92,38 @@ if [[ $engine == verilator || $engine == all ]]; then
       check "verilator top, $lanes lanes, $run" "SMOKE PASS" "$log"
       index=$((index + 1))
     done
+  done
+fi
+
+# the top-level testbench under the clock gate probe, from zeros and from random start states
+if [[ $engine == probe || $engine == all ]]; then
+  bench_files=(tb/fbd_tb_pkg.sv tb/fbd_axi_memory.sv tb/pierrot_fbd_tb.sv tests/unit/clocks/fbd_clock_probe_tb.sv)
+  probe_runs=("+test=idle +seed=1" "+test=idle +seed=1" "+test=idle +seed=1" "+test=idle +seed=1" "+test=reset +seed=2")
+  probe_starts=(zeros 1 2 3 2)
+
+  for index in "${!probe_runs[@]}"; do
+    run=${probe_runs[$index]}
+    start=${probe_starts[$index]}
+    random=()
+    [[ $start != zeros ]] && random=(--two-state=random:$start --two-state-module pierrot_fbd)
+    log=$work/poppy_probe_$index.log
+    poppy sim --timescale 1ns/1ps -f rtl/files.f -f "$work/models.f" "${bench_files[@]}" --top fbd_clock_probe_tb \
+      "${random[@]}" $run +period_ns=8.695 > "$log" 2>&1
+    check "poppy probe, $run, start $start" "PROBE PASS" "$log"
+  done
+
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique \
+    --x-assign unique --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --top-module fbd_clock_probe_tb -f rtl/files.f -f "$work/models.f" "${bench_files[@]}" \
+    --Mdir "$work/vl_probe" -o sim > "$work/vl_probe.log" 2>&1
+  for index in "${!probe_runs[@]}"; do
+    run=${probe_runs[$index]}
+    start=${probe_starts[$index]}
+    random=()
+    [[ $start != zeros ]] && random=(+verilator+rand+reset+2 +verilator+seed+$start)
+    log=$work/verilator_probe_$index.log
+    "$work/vl_probe/sim" "${random[@]}" $run +period_ns=8.695 > "$log" 2>&1
+    check "verilator probe, $run, start $start" "PROBE PASS" "$log"
   done
 fi
 
