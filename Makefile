@@ -200,15 +200,20 @@ clean:
 # the placed design to its constraints, floorplan and scan targets.
 FUNCTION_OUT := $(BUILD)/signoff/function
 UNIT_TESTS = bash tools/unit_tests.sh all
-.PHONY: ci model-test unit function
+.PHONY: ci model-test unit bench-probe function
 ci: model-test unit function flow-ci check-floorplan check-bad-inputs equivalence early
 
 model-test:
 	python3 -m pytest -q tests/model
 
-# unit benches of the lane, the parser and the top, in both simulators
+# unit benches of the lane, the parser and the top, and the testbench under the clock gate probe,
+# in both simulators
 unit:
 	$(UNIT_TESTS)
+
+# the testbench under the clock gate probe alone, from zeros and from random start states
+bench-probe:
+	bash tools/unit_tests.sh probe
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
