@@ -26,9 +26,13 @@ section fixes it (two flops on ``clk`` in both directions): the transfers at
 edges E1 and E1 + 1 are checked like any other, the reference model and the
 memory's port are reset just after edge E1 + 1, the handshake outputs must be
 low from edge E1 + 2 to R1 + 1 and still at R1 + 2, where their flops are
-first clocked out of reset, and every output port may change only in the
-time step of a rising edge of ``clk``. With ``test_mode`` the reset acts
-directly. The runs are those of the design description.
+first clocked out of reset, ``s_cmd_tready`` must be high at R1 + 3, and every
+output port may change only in the time step of a rising edge of ``clk``.
+With ``test_mode`` the reset acts directly, and ``s_cmd_tready`` must be high
+at the second edge after the rise of ``rst_n``. The RTL's own assertions are
+qualified by the internal reset, whose start value is arbitrary, so the bench
+keeps them off until its model first applies that reset. The runs are those
+of the design description.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +105,12 @@ directly. The runs are those of the design description.
 
 Sign-off takes at most twelve runs, so ``test=reset`` and ``test=errors``
 go on with ``test=reset_phase`` and ``test=config`` after a fresh reset. Each
-of the two can also be run alone.
+of the two can also be run alone. ``test=reset`` also starts from a state of
+random values: its sign-off run carries ``+verilator+rand+reset+2``, which
+Verilator applies to every variable without an initial value, in the block
+and in the bench alike. The other eleven runs start from zeros. In the
+four-state simulator, random starts are given to the block alone by the probe
+runs below.
 
 The workload gives 12,521 samples per 1,000 cycles, against the ideal 12,522
 of the specification's Throughput section (``make function``, commit 1f98159).
@@ -125,6 +134,20 @@ flop in both directions (the check at R1 + 2, every run in mode ``func``). A
 200-cycle output stall lowers the figure only to 12,307, so the rate floor
 does not catch short stalls.
 
+The checks added with the random start were seen to fail as follows (run
+record Testbench survivors and random start). A synchronizer whose release
+takes one more flop than its assertion fails the check of ``s_cmd_tready`` at
+R1 + 3 in ``test=idle``, where the bench before it passed. The bench before
+the assertion control fails from random starts on the raster's bank select
+assertion at the first edge (two of eight starts of ``test=idle`` in each
+simulator). A raster assertion made always false fires from the first edge
+after the release in both simulators, so the assertions are on again after
+the bench's reset. The probe fails on the two mutants that survive sign-off
+in the clock gates: ``u_raster.reset_hold`` stuck at 0 in the unit gate's
+enable (the raster's gate is closed at every edge of the power-up reset) and
+``u_tile_buf.unit_open`` stuck at 1 (the tile buffer's gate is open at idle
+edges), from zeros and from random starts.
+
 Unit benches
 ------------
 
@@ -133,7 +156,20 @@ and profiles, error tiles, back-to-back tiles, gaps and resets in flight, and
 checks the write timing in every cycle. ``tests/unit/ctrl`` checks the parser
 on every reject reason and the top on small frames, the 1920-wide workload at
 two and three lanes, back-pressure, an error tile and a reset in a frame.
-``make unit`` runs both in both simulators.
+
+``tests/unit/clocks`` holds the clock gate probe, a top that runs the whole
+testbench and watches the 26 gates that ``clk`` feeds directly. The
+testbench sees the ports only, so these checks stand in a top of their own
+and are not part of sign-off's runs. A quarter period after each rising edge
+the probe reads every gated clock. Each gate must have passed every edge from
+E1 + 2 to R1 + 2 of each reset, and in ``test=idle`` none may pass an edge
+after that, as the specification's section Clocking and test states. The
+probe runs ``test=idle`` from zeros and from three random start states and
+``test=reset`` from one, in both simulators (``make bench-probe``). The
+four-state simulator gives the random start to the block alone, Verilator to
+block and bench (``+verilator+rand+reset+2``).
+
+``make unit`` runs the unit benches and the probe in both simulators.
 
 Coverage and mutants
 --------------------
@@ -141,45 +177,64 @@ Coverage and mutants
 The testbench covers every RTL line and branch (100% of each, 745 lines and
 245 branches, sign-off coverage check). The sign-off mutant check catches 27
 of 30 mutants over all modules and 19 of 20 in control logic, above its bars
-of 85% and 70%. Both figures are from the whole sign-off run on commit
-cc26ceb. Four mutants survive, and no test was found that reaches them:
+of 85% and 70%. Both figures are from the function checks of sign-off on
+commit e3e64b7 (run record Testbench survivors and random start). Four
+mutants survive sign-off's runs, the same four as in the whole sign-off run
+on commit cc26ceb:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 64
 
    * - mutant
-     - why no test catches it
+     - why sign-off's runs do not catch it
    * - ``u_tile_buf.claim_third`` never reset
-     - the stale value is overwritten before any hand-out uses it
+     - In mode ``func`` no port can differ: its gate passes edge E1 + 2,
+       where it takes the cleared ``claim_second`` while every flop that
+       reads it is held in clear. With ``test_mode`` a pulse between two
+       edges leaves the stale bit for one edge, which starts a phantom tile
+       in one lane. Its rows go to tile 0 of raster bank 0 while that bank
+       is free and are overwritten by the next frame (reasoned, not run).
    * - ``u_lane[1].entry_valid`` never reset
-     - the next stage is reset and ignores it
+     - The same holds at E1 + 2. With ``test_mode`` the stale bit reaches
+       ``dequantized_valid``, and ``column_valid`` takes that bit only at
+       step 6 while the step count restarts at 0, so it is dropped.
    * - ``u_raster.reset_hold`` stuck at 0 in the unit gate's enable
-     - the gate then stays closed during reset, and the flops behind it keep
-       their start values, which in every simulation are already their reset
-       values
+     - The clear pins hold the raster's flops at their reset values whatever
+       the gate does, and in simulation the fall of the internal reset
+       clears them too. They keep start values only when the reset starts
+       low and every term of the raster's gate enable is 0 at every edge of
+       the reset, which 100 random starts of ``test=narrow`` did not reach.
+       The clock gate probe catches it.
    * - ``u_tile_buf.unit_open`` stuck at 1
-     - the unit clock then runs in every cycle, which costs power and changes
-       no output; the power ratios measure this, the bench cannot
+     - The unit clock runs in every cycle, which costs power and changes no
+       port. The clock gate probe catches it, and the power ratios measure
+       it.
 
 The inverted ``test_mode`` select of ``fbd_reset_sync``, which survived
 earlier draws, was drawn again and caught by ``test=idle``, since the
-specification now fixes both reset edges to the clock. Thirty seeds of the ``test=pulses`` run were tried against the never-reset
-mutants of an earlier draw and caught none. A bench run from a start state
-of random values might expose the stuck reset hold in the raster. That was
-not tried.
+specification now fixes both reset edges to the clock. Thirty seeds of the
+``test=pulses`` run were tried against the never-reset mutants of an earlier
+draw and caught none.
 
 Known weaknesses
 ----------------
 
-* From a start state of random values, the raster's own assertions on its
-  bank selects fire in about one run in four before the internal reset is
-  first applied, because they are qualified by that reset, which is itself
-  random until two edges have passed. The bench passes from such starts only
-  with the RTL's assertions off. Sign-off runs the RTL from zeros and the
-  netlists, which carry no assertions, from random starts.
-* A release later than edge R1 + 1 with the assertion on time would pass,
-  because the specification does not fix when ``s_cmd_tready`` first rises.
+* The clock gate probe reaches inside the block, which sign-off's testbench
+  may not, so it runs outside sign-off. Sign-off's mutant figures therefore
+  count the two mutants that only the probe catches as survivors.
+* In sign-off only ``test=reset`` starts from random values, and only in
+  Verilator. The four-state simulator's random starts cover the block alone
+  and run in the probe. Sign-off's gate-level runs add their own start
+  options, and whether the plusarg of ``test=reset`` takes their place for
+  that run was not seen, because those runs need the layout.
+* No run starts a frame within about 30 cycles of a reset pulse in
+  ``test_mode``, so the phantom tile of ``u_tile_buf.claim_third`` never
+  meets a real one.
+* A mutant that keeps ``test=workload`` from finishing reaches the bench's
+  watchdog after about 8.5 s of CPU time, against the 13 s that sign-off's
+  mutant check allows, so on a busy machine it counts as a hang rather than
+  a failure (run record Testbench survivors and random start).
 * The bench's memory resets its port with the bench's model of the internal
   reset. A memory fabric that resets at the fall of ``rst_n`` is not
   exercised.
