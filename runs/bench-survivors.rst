@@ -59,8 +59,11 @@ a top of its own around the whole testbench (``tests/unit/clocks``, run by
     u_raster.reset_hold stuck at 0:   BENCH FAIL: 23.914 ns cycle 3: gates closed at an edge in reset: u_raster unit
     u_tile_buf.unit_open stuck at 1:  BENCH FAIL: 76.090 ns cycle 9: gates open at an idle edge: u_tile_buf unit
 
-Both fail from zeros and from random starts 1 to 3 in the four-state
-simulator. The mutated copies are ``rtl/`` with the one line changed, in the
+On the RTL as it is, ``make bench-probe`` gave ``10 passed, 0 failed`` (five
+runs in each simulator, 8 min 39 s, most of it the Verilator build), with 6
+edges in reset and 3,503 idle edges checked in each ``test=idle`` run. Both
+mutants fail from zeros and from random starts 1 to 3 in the four-state
+simulator. They were not built in Verilator. The mutated copies are ``rtl/`` with the one line changed, in the
 build folder, and the command is the probe's from ``tools/unit_tests.sh``
 with the copy's files in place of ``rtl/files.f``.
 
