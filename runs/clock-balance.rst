@@ -138,3 +138,66 @@ first build. The recovery slack of the reset fell from 2.53 to 0.75 ns, because 
 free registers, the reset synchronizer among them, were delayed to the latest
 branch. It was not looked into further. The tree stage's global route is used
 for the balance alone; the global route stage routes the block anew.
+
+With the reset tree and the RC corners
+--------------------------------------
+
+The balance above was made on the placement of ``route-reset-global``, with the
+old reset chains and nominal wires. Built together with the planned reset tree
+and the scaled corners (run ``route-clock-merged``), the same stage left the
+registers spread by 0.338 ns and the port registers by 0.266 ns at the slow
+corner, read on the final stage's SPEF scaled to the slow corner as sign-off
+reads it. The clock report now reads that SPEF (``14_final_max.spef``); the
+figures above were taken on the nominal one.
+
+The whole excess lay inside one branch. The registers of the raster's output
+queue and marks, behind ``u_raster.u_unit_gate``, came 0.24 ns after the mean,
+while the rest of that gate's registers were on time::
+
+    clkbuf_2_2__f__00406_ (buf_16  1792,669)  out 1.330
+    clkbuf_leaf_6__00406_ (buf_8   2016,956)  out 1.513
+    clkbuf_4_2_0__00406_  (buf_1   2014,956)  out 1.609
+    clkbuf_5_3_0__00406_  (buf_2   2010,956)  out 1.734
+    clkbuf_6_4_0__00406_  (buf_8   1988,956)  out 1.933
+    clkbuf_7_4__f__00406_ (buf_16  1957,336)  out 2.204
+    clkbuf_leaf_25__00406_ (buf_4  1828,302)  out 2.408
+
+The builder had delayed this subtree with two small buffers to balance it on
+estimated wires, and then ran its wire 620 um back south from the delay
+buffers at the north of the branch. After routing, the ECO now hangs every
+subtree whose registers all arrive more than 0.08 ns after the register mean
+from another buffer of the same gated branch, the one whose arrival, with an
+estimate of 0.4 ps per micron for the new wire, lands the subtree nearest the
+mean (``flow/clock_rehook.tcl``). Only buffers of ``sg13g2_buf_8`` or
+larger may take the load. The buffer moved is replaced by a new cell, so both
+nets lose their wires and are routed again. The first version also let a
+clock gate take the load: it hung ``clkbuf_2_2__f__00406_`` straight on the
+raster's unit gate, whose weak output then slowed every branch below it, and
+the spread grew to 0.490 ns (run ``route-rehook-gate``). On the final layout
+(run ``route-closure``) eight subtrees moved, among them the delay buffer
+``clkbuf_5_3_0__00406_``, which now hangs on ``clkbuf_leaf_6__00406_``.
+
+``make clock-report`` on run ``route-closure`` (SPEF of the slow corner)::
+
+    group              pins      min     mean      max     skew
+    memories              6    1.653    1.669    1.698    0.046
+    port registers      339    2.115    2.179    2.285    0.170
+    gated branches     7500    2.069    2.169    2.312    0.243
+    free registers       69    2.144    2.188    2.247    0.103
+    registers          7908    2.069    2.169    2.312    0.243
+
+====================================  ==================  ==================  ==============
+figure                                route-reset-global  route-clock-merged  route-closure
+====================================  ==================  ==================  ==============
+register spread, slow                 0.596 ns            0.338 ns            0.243 ns
+port register spread, slow            0.470 ns            0.266 ns            0.170 ns
+memory clock lead                     0.51 to 1.04 ns     0.47 to 0.52 ns     0.47 to 0.52 ns
+hold buffers in the final netlist     3,655               not counted         2,511
+====================================  ==================  ==================  ==============
+
+The first two columns' spreads were read on different SPEF files: the
+``route-reset-global`` figures on the nominal extraction, the others on the
+slow corner's. The hold buffers are the cells named ``hold*`` in the final
+DEF. All three targets are met on ``route-closure``, the register spread with
+7 ps to spare. Sign-off's own ``clocks`` check ran in the whole sign-off of
+that layout (run record Sign-off of the closure layout).
