@@ -23,3 +23,8 @@ signoff-reset,2026-12-20,cc26ceb,sign-off,0.645,0.000,0.127,217,0,809580,39960,w
 signoff-reset-clean,2026-12-20,29606ba,sign-off,0.645,0.000,0.127,217,0,809580,39960,make signoff from a clean checkout: netlists and DEF equal to route-reset-held; SIGNOFF PASS 29 passed with the record check
 signoff-reset-runs,2026-12-20,c23ac54,sign-off,,,,,,,,first whole sign-off of route-reset-held: design check failed with 14 bench runs (at most 12); stopped during drc; the two new scenarios were folded into test=reset and test=errors
 route-reset-global,2026-12-21,bde54cf,sign-off,0.400,0.000,0.131,249,0,824231,40287,synchronizer held at the output registers from global placement; whole sign-off with --record SIGNOFF PASS 29 passed; reset to the ports +2.226 ns slow +0.766 ns fast; own measurements pass
+route-rc-corners,2026-12-21,35c0528,routed,0.694,0.000,0.121,223,0,,,timing and repair at sign-off's RC corners with the planned reset tree of fbf16f8 before its wider spacing; sign-off --only slack,electrical passed; recovery +4.777 ns (was +2.350)
+route-reset-tree,2026-12-21,fbf16f8,routed,0.710,0.000,0.112,296,0,,,reset tree nets above the last level at twice the spacing; sign-off --only slack,electrical passed; noise estimate of the reset nets unchanged
+route-clock-merged,2026-12-21,8ad5f5b,routed,0.559,0.000,0.103,273,0,,,clock balance merged with the reset tree and RC corners; sign-off --only slack,electrical passed; register spread 0.338 ns and port registers 0.266 ns at the slow corner (targets 0.25)
+route-rehook-gate,2026-12-21,not committed,routed,0.518,0.000,0.102,273,0,,,late clock subtrees re-hung after routing with clock gates allowed to take the load; a subtree on the raster unit gate slowed the branch: spread 0.490 ns; not kept
+route-closure,2026-12-21,75b4053,sign-off,0.558,0.000,0.098,273,0,799376,38698,late subtrees re-hung on buffers of buf_8 and up; make signoff with --record on 956d764: SIGNOFF PASS 29 passed with the outline goal; spread 0.243 ns; port registers 0.170 ns; memory leads 0.47-0.52 ns; own measurements and views read-back pass
