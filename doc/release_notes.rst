@@ -1,0 +1,89 @@
+Pierrot-FBD release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged ``v1.0``. It holds the design of the
+formatter at three lanes, hardened as the flat macro ``pierrot_fbd`` on IHP
+SG13G2 at 115 MHz with six SRAMs, and everything that rebuilds it from its own
+checkout with the installed tools.
+
+Its figures come from layout run ``route-closure``, which the whole sign-off
+judged on commit 956d764 with ``SIGNOFF PASS pierrot_fbd: 29 passed`` (run
+record Sign-off of the closure layout). The release commit changes none of the
+inputs of that layout. The release run, ``make signoff`` with ``--release``
+from a fresh clone of the release commit with an empty build folder, rebuilds
+the layout and judges it again under the release bars (run record Release
+1.0).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - part
+     - content
+   * - design
+     - the RTL in ``rtl/``, one module per file, with its reference model in
+       ``model/`` and the testbench in ``tb/``
+   * - constraints
+     - ``constraints/``, one SDC for mode ``func`` and one for mode ``shift``
+   * - flow
+     - the synthesis script in ``tools/``, the layout stages in ``flow/``
+       (floorplan, scan, power grid, placement, reset trees, clock tree,
+       routing, ECO, views), run by the ``Makefile``
+   * - sign-off
+     - ``signoff/``: the configuration, the limits of the specification and
+       the SoC's feed points
+   * - own checks
+     - ``scripts/``: power ratios, gated-flop share, scan shift, unknowns after
+       reset, reset timing, clock report, floorplan check, the views'
+       read-back, the pin table
+   * - documents
+     - specification, interface description, integration notes, design
+       review, verification, run records
+   * - hand-off views
+     - built by ``make views`` into ``build/views/pierrot_fbd``: GDS, LEF
+       abstract, final netlist, SPEF at maximum and minimum RC, an SDC for
+       each mode, Liberty models for ``func`` at the slow and fast corners and
+       for ``shift`` at the slow corner, and the power table. They are not
+       committed; the integration notes list them and how they are read back.
+
+Figures
+~~~~~~~
+
+=================================  =================================
+figure                             route-closure
+=================================  =================================
+setup slack, slow corner           +0.558 ns
+hold slack, fast corner            +0.098 ns
+port register skew                 0.177 ns
+throughput                         12,521 samples per 1,000 cycles
+static drop, worst rail            0.070%
+idle and quarter-rate power        5.1% and 36.2% of full load
+gated flops                        99.1%
+outline                            2,909,427 um2, 2405.28 x 1209.6 um
+cells                              26,815 logic, 38,698 placed
+=================================  =================================
+
+Open or unchecked
+~~~~~~~~~~~~~~~~~
+
+* The views have been read back here, but SoC integration has not accepted
+  them.
+* The kit's density rules were not run, because the block carries no fill.
+  The kit's extra DRC rules ran in a run of their own on the final GDS (run
+  record The kit's extra DRC rules).
+* Two mutants survive sign-off's testbench, and two more are caught only by
+  the clock gate probe outside sign-off (verification, Coverage and mutants).
+* The clear-pin paths into the lanes' data registers miss setup at the slow
+  corner, on the reason that those registers are read only after a new load,
+  which was not proved.
+* The repair step's noise estimate flags three long reset nets, and sign-off
+  has no noise check.
+* Capture mode (``scan_en`` low, ``test_mode`` high) is not timed, and there
+  are no test patterns or fault coverage figures.
+* No dynamic drop or electromigration analysis was run.

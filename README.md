@@ -13,69 +13,75 @@ center-stack display pipelines on a 128-bit AXI4-Stream output, up to
 
 ## Status
 
-The routed macro is signed off. On commit bde54cf, `make signoff` rebuilt
-the layout (run `route-reset-global`) and the whole sign-off run ended in
-`SIGNOFF PASS pierrot_fbd: 29 passed` on 2026-12-21, with the grid fed at
-the SoC's feed points of the integration notes. Every measurement of the
-project's own passed on the same layout, and the final netlist was proved
-equal to the RTL. The previous layout of the same RTL (commit cc26ceb) was
-also rebuilt byte for byte from a clean clone and signed off with the record
-check; that rebuild was not repeated for `route-reset-global`. The hand-off
-views are built by `make views` and have not yet been accepted by SoC
-integration.
+Release 1.0 is tag `v1.0`. The routed macro is signed off: on commit 956d764,
+`make signoff` judged the layout of run `route-closure` (scripts of commit
+75b4053) and the whole sign-off run ended in `SIGNOFF PASS pierrot_fbd: 29
+passed` on 2026-12-21, with the outline fixed at RTL freeze as a goal and the
+grid fed at the SoC's feed points of the integration notes. Every measurement
+of the project's own passed on the same layout, the final netlist was proved
+equal to the RTL, and the hand-off views were read back by `make views-check`
+(425 items agree). The release run, `make signoff` with `--release` from a
+fresh clone of the release commit, is recorded in the run record Release 1.0.
+The views are delivered to SoC integration, whose acceptance is still to come.
 
-The RTL changed after the first freeze (commit 56dbe59): the reset
-synchronizer now synchronizes the assertion of `rst_n` as well as its
-release, and a frame start is rejected until geometry and bases have been
-loaded since reset (commit e7d426a, design review rows DR-13 and DR-14). The
-outline fixed at the first freeze was kept, since the change removed 178
-cells. The output registers have a reset branch of their own, and the reset's
-path through their clear pins to the ports is timed by `make reset-timing`,
-which sign-off's timer does not cover (run record Reset assertion and frame
-start after a reset of the block alone).
+Since the first sign-off the reset and clock distribution were closed at their
+causes (design review rows DR-15 and DR-16). The reset reaches every clear pin
+through a planned tree, at most six buffers deep. The flow times and repairs
+at sign-off's RC corners, so the setup repair aims only 0.05 ns past the
+target. The clock gates sit at their registers, the gated branches are
+balanced, and the memories have clock trunks of their own. The RTL did not
+change.
 
 What is open or was not checked:
 
-- The kit's extra DRC rules and its density rules were not run
-  (`[decks] extra_rules = false`, as the command allows above 10,000 cells),
-  and neither was the kit's stricter antenna deck.
-- Four mutants survive the testbench; each is listed with its reason in the
-  verification description, with the bench's other known weaknesses.
-- The clock arrival at the registers spreads by 0.60 ns, and the memory clock
-  pins lead the register mean by 0.51 to 1.04 ns against the planned 0.5 ns;
-  sign-off passes with both, and neither was balanced by hand.
-- The reset reaches the registers other than the output registers through a
-  chain of buffers, which has only to meet recovery. The paths from a clear
-  pin into the D pins of other registers are not timed.
-- Global routing reports 249 tracks over the reduced via capacity, all with
+- The kit's extra DRC rules ran on the final GDS in a run of their own (run
+  record The kit's extra DRC rules). The density rules were not run, because
+  the block carries no metal fill; the SoC fills over it, within the layers
+  and keep-outs of the integration notes.
+- Two mutants survive sign-off's testbench, each explained in the
+  verification description. Two more are caught only by the clock gate probe,
+  which reaches inside the block and so runs outside sign-off
+  (`make bench-probe`); sign-off still counts them as survivors.
+- The paths from the clear pins into other registers are timed by
+  `make reset-timing`. Eight groups miss setup at the slow corner by up to
+  2.3 ns, each into registers that the reset itself clears or into the lanes'
+  data registers, which are read only after a new load. That last reason
+  rests on the RTL's structure and was not proved.
+- The repair step's noise estimate flags three long reset nets (up to 0.63
+  of the supply). Sign-off has no noise check and no glitch was simulated.
+- The flow's own extraction reads long nets faster than sign-off's: the
+  worst setup agrees within 52 ps, recovery on the reset tree within 0.31 ns
+  (run record Timing at sign-off's RC corners).
+- The register clock spread meets its 0.25 ns target with 7 ps to spare.
+- Global routing reports 273 tracks over the reduced via capacity, all with
   free tracks; detailed routing is clean.
-- The locked limits plan 64,000 cells, where the requirements plan about
-  32,000; the size check passes against either (26,815 logic cells).
 
 ## Targets and results
 
-Figures from the whole sign-off run and the measurements named in the status
-above (run record Reset assertion and frame start after a reset of the block
-alone, section Synchronizer held from global placement).
+Figures from the whole sign-off run of `route-closure` and the measurements
+made with it (run record Sign-off of the closure layout).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.400 ns | sign-off, `slack` |
-| hold | slow and fast corners | hold slack +0.131 ns (fast corner) | sign-off, `slack` |
-| scan shift mode | 40 ns | setup +23.4 ns, hold +0.131 ns | sign-off, `slack` |
+| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.558 ns | sign-off, `slack` |
+| hold | slow and fast corners | hold slack +0.098 ns (fast corner) | sign-off, `slack` |
+| scan shift mode | 40 ns | setup +25.69 ns, hold +0.098 ns | sign-off, `slack` |
 | uncertainty | setup 0.26 ns, hold 0.05 ns | as stated in both SDC files | sign-off, `sdc` |
-| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port skew 0.41 ns | sign-off, `sdc`, `clocks` |
-| reset at the ports | the output budgets | +2.23 ns slow, +0.77 ns fast (hold) | `make reset-timing` |
+| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port register skew 0.177 ns | sign-off, `sdc`, `clocks` |
+| reset at the ports | the output budgets | +1.80 ns slow, +0.68 ns fast (hold) | `make reset-timing` |
+| reset tree | at most 10 buffers to a clear pin | 6 | `make check-floorplan` |
+| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | 0.243 ns, 0.170 ns, 0.47 to 0.52 ns | `make clock-report` |
 | throughput | at least 12,000 samples per 1,000 cycles | 12,521 | testbench `test=workload` |
-| starting utilization | 54% | 53.97% at the floorplan, 56.5% routed | floorplan log, sign-off `placement` |
-| static IR drop | at most 3% per rail | VDD 0.073%, VSS 0.069% at the SoC's feed points | sign-off `ir` |
-| idle power | at most 15% of full load | 3.5% | `make measure` |
-| quarter-rate power | at most 40% of full load | 35.2% | `make measure` |
+| outline | fixed at RTL freeze, at most 2,910,000 um2 | 2,909,427 um2 | sign-off, `goals` |
+| starting utilization | 54% | 53.97% at the floorplan, 55.7% routed | floorplan log, sign-off `placement` |
+| static IR drop | at most 3% per rail | VDD 0.070%, VSS 0.064% at the SoC's feed points | sign-off `ir` |
+| idle power | at most 15% of full load | 5.1% | `make measure` |
+| quarter-rate power | at most 40% of full load | 36.2% | `make measure` |
 | gated flops | at least 90% | 99.1% (7,835 of 7,908 flops) | `make measure` |
 | DRC, LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 90% and 95% | sign-off `mutants` |
-| size | about 32,000 cells | 28,607 after synthesis, 40,287 placed | sign-off `size`, `placement` |
+| size | about 32,000 cells planned | 26,815 logic cells, 28,607 after synthesis, 38,698 placed | sign-off `size`, `placement` |
 
 ## Documents
 
@@ -83,13 +89,17 @@ alone, section Synchronizer held from global placement).
   slot schedule, internal interfaces, reset, clocking, budgets, floorplan and
   power.
 - [Interface description](doc/interface.rst): ports, command set, outcomes
-  where requests meet, integration notes.
+  where requests meet.
+- [Integration notes](doc/integration.rst): views, pins, clock and reset
+  requirements, supply and feed points, layers, fill, scan, power.
 - [Design review](doc/design_review.rst): faults found in the plan, their
   fixes and the tests or runs that cover them.
 - [Verification](doc/verification.rst): reference model, testbench runs,
   coverage and mutants.
 - [Run records](runs/): one table of the layout runs and a record of each run
   that decided something.
+- [Release notes](doc/release_notes.rst): what release 1.0 contains and what
+  remains open.
 - [Tools](tools/README.rst): the tools, their versions and which one runs
   each step.
 
@@ -106,8 +116,11 @@ PASS counts as signed off.
 | `make ci` | the test command: model tests, unit benches, the testbench with its mutants in sign-off, the flow through placement with its constraint, floorplan and scan checks, equivalence of the placed netlist, and the early sign-off |
 | `make place` | synthesis and layout through placement and scan stitching |
 | `make gds` | the routed block, its extracted parasitics, its GDS and picture |
-| `make views` | hand-off views: GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC |
-| `make measure` | the project's own measurements: power ratios, gated-flop share, scan shift, unknowns after reset, IR feed points, the reset at the ports |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, the own measurements and the final netlist's equivalence proof |
+| `make views` | hand-off views: GDS, LEF, Liberty models, netlist, SPEF at both corners, an SDC per mode and the power table |
+| `make views-check` | reads the views back as integration would and compares them with the layout and sign-off |
+| `make measure` | the project's own measurements: power ratios, gated-flop share, scan shift, unknowns after reset, IR feed points, the reset at the ports and through the clear pins |
+| `make clock-report` | clock arrivals by group and the memories' lead on the routed block |
+| `make bench-probe` | the testbench under the clock gate probe |
+| `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, the own measurements, the views and their read-back, the clock report and the final netlist's equivalence proof; `SIGNOFF_FLAGS=--release` applies the release bars |
 
 `build/` holds every result and is never committed. `.ci/run` runs `make ci`.
