@@ -240,6 +240,11 @@ views: $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL)_max.spef $(MEM
 pin-table:
 	python3 scripts/pin_table.py $(BLOCK_VIEWS)/$(TOP).lef doc/pin_table.rst
 
+# metal cover by layer over the outline, for the fill section of the integration notes
+.PHONY: metal-density
+metal-density: $(FINAL).gds
+	$(or $(PYTHON_EXE),python3) scripts/metal_density.py $(FINAL).gds $(FINAL).def $(TOP)
+
 # power figures of the views, from the activity of the power ratios: dynamic power at the typical corner,
 # leakage at the slow one
 VIEWS_POWER_ENV = MEASURE_DEF=$(MEASURE_DEF) MEASURE_LEFS="$(KIT_LEFS)" MEASURE_SDC=$(SDC_FUNC) \
