@@ -126,6 +126,34 @@ good ones, and the check failed on each as it should::
     tests/cases/views/liberty_arc_dropped.sh: DIFFERS arcs: func slow m_axi_rvalid setup rise: flat -0.390 ns,
         no arc in the model
 
+
+Views of the final layout
+-------------------------
+
+The views now take their SPEF from the open extractor with the kit's rules,
+run on the final DEF as sign-off extracts, with the capacitance scaled to each
+corner, and each session reads the parasitics before the constraints, so the
+reference pin near the mean arrival is chosen on the extracted tree. Built by
+``make signoff`` for run ``route-closure`` and read back against that run's
+whole sign-off, the views agree everywhere::
+
+    agrees  slack: func slow setup: +0.559 ns, sign-off +0.558 ns
+    agrees  slack: func fast hold: +0.098 ns, sign-off +0.098 ns
+    agrees  slack: shift fast setup: +27.794 ns, sign-off +27.794 ns
+    425 items agree, 0 differ
+    PASS views_check: 425 items agree
+
+``make views-bad-inputs`` on those views fails on each of four bad copies,
+two of them new, for the checks of the SDC::
+
+    lef_pin_moved.sh:       DIFFERS pins: m_axi_rdata[5]: LEF Metal2 (402.62, 0.0, 402.82, 0.72), ...
+    liberty_arc_dropped.sh: DIFFERS arcs: func slow m_axi_rvalid setup rise: flat -0.142 ns, no arc in the model
+    sdc_output_dropped.sh:  DIFFERS sdc: func at slow, unconstrained endpoints: Warning: There is 1 unconstrained endpoint.
+    sdc_port_unknown.sh:    DIFFERS sdc: shift at slow, unmatched objects: 2 warnings, ...
+
+The first two items of the list below are closed by this: the slack agrees,
+and both SDC checks have been seen to fail.
+
 Open
 ----
 
