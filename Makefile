@@ -145,6 +145,16 @@ signoff: $(FINAL).gds $(FINAL).png
 signoff-quick: $(FINAL).gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack,electrical --out $(BUILD)/signoff_quick -j $(THREADS)
 
+# the kit's extra DRC rules on the final GDS, from a copy of the configuration with them turned on; over an
+# hour on one core for most of it, so it stays out of make signoff
+DRC_EXTRA_DIR := $(BUILD)/drc_extra
+.PHONY: drc-extra
+drc-extra: $(FINAL).gds
+	@mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(DRC_EXTRA_DIR)/$(TOP).toml
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_DIR)/$(TOP).toml
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/$(TOP).toml --only drc --out $(DRC_EXTRA_DIR)/out -j 4
+
 # checks
 flow-ci: $(PLACED).odb
 	$(FLOW_ENV) $(LAYOUT) flow/ci_checks.tcl

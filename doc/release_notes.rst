@@ -74,9 +74,10 @@ Open or unchecked
 
 * The views have been read back here, but SoC integration has not accepted
   them.
-* The kit's density rules were not run, because the block carries no fill.
-  The kit's extra DRC rules ran in a run of their own on the final GDS (run
-  record The kit's extra DRC rules).
+* The kit's density rules were not run, because the block carries no fill,
+  and neither was the kit's stricter antenna deck. The kit's extra DRC rules
+  ran in a run of their own on the final GDS and found no marker (run record
+  The kit's extra DRC rules).
 * Two mutants survive sign-off's testbench, and two more are caught only by
   the clock gate probe outside sign-off (verification, Coverage and mutants).
 * The clear-pin paths into the lanes' data registers miss setup at the slow

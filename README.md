@@ -34,10 +34,11 @@ change.
 
 What is open or was not checked:
 
-- The kit's extra DRC rules ran on the final GDS in a run of their own (run
-  record The kit's extra DRC rules). The density rules were not run, because
-  the block carries no metal fill; the SoC fills over it, within the layers
-  and keep-outs of the integration notes.
+- The kit's extra DRC rules are not part of the sign-off run. Run on the
+  final GDS by `make drc-extra`, they found no marker (run record The kit's
+  extra DRC rules). The density rules were not run, because the block carries
+  no metal fill; the SoC fills over it, within the layers and keep-outs of the
+  integration notes. The kit's stricter antenna deck was not run.
 - Two mutants survive sign-off's testbench, each explained in the
   verification description. Two more are caught only by the clock gate probe,
   which reaches inside the block and so runs outside sign-off
@@ -70,7 +71,8 @@ made with it (run record Sign-off of the closure layout).
 | port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port register skew 0.177 ns | sign-off, `sdc`, `clocks` |
 | reset at the ports | the output budgets | +1.80 ns slow, +0.68 ns fast (hold) | `make reset-timing` |
 | reset tree | at most 10 buffers to a clear pin | 6 | `make check-floorplan` |
-| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | 0.243 ns, 0.170 ns, 0.47 to 0.52 ns | `make clock-report` |
+| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | 0.243 ns, 0.170 ns, 0.47 to 0.52 ns | `make drc-extra` | sign-off's DRC check with the kit's extra rules, on the final GDS (about an hour) |
+| `make clock-report` |
 | throughput | at least 12,000 samples per 1,000 cycles | 12,521 | testbench `test=workload` |
 | outline | fixed at RTL freeze, at most 2,910,000 um2 | 2,909,427 um2 | sign-off, `goals` |
 | starting utilization | 54% | 53.97% at the floorplan, 55.7% routed | floorplan log, sign-off `placement` |
@@ -119,6 +121,7 @@ PASS counts as signed off.
 | `make views` | hand-off views: GDS, LEF, Liberty models, netlist, SPEF at both corners, an SDC per mode and the power table |
 | `make views-check` | reads the views back as integration would and compares them with the layout and sign-off |
 | `make measure` | the project's own measurements: power ratios, gated-flop share, scan shift, unknowns after reset, IR feed points, the reset at the ports and through the clear pins |
+| `make drc-extra` | sign-off's DRC check with the kit's extra rules, on the final GDS (about an hour) |
 | `make clock-report` | clock arrivals by group and the memories' lead on the routed block |
 | `make bench-probe` | the testbench under the clock gate probe |
 | `make signoff` | everything from a clean checkout to GDS, the whole sign-off run, the own measurements, the views and their read-back, the clock report and the final netlist's equivalence proof; `SIGNOFF_FLAGS=--release` applies the release bars |
