@@ -4,7 +4,7 @@ Pierrot-FBD release notes
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0``. It holds the design of the
+Release 1.0 is commit c0a95b3, tagged ``v1.0``. It holds the design of the
 formatter at three lanes, hardened as the flat macro ``pierrot_fbd`` on IHP
 SG13G2 at 115 MHz with six SRAMs, and everything that rebuilds it from its own
 checkout with the installed tools.
@@ -13,9 +13,10 @@ Its figures come from layout run ``route-closure``, which the whole sign-off
 judged on commit 956d764 with ``SIGNOFF PASS pierrot_fbd: 29 passed`` (run
 record Sign-off of the closure layout). The release commit changes none of the
 inputs of that layout. The release run, ``make signoff`` with ``--release``
-from a fresh clone of the release commit with an empty build folder, rebuilds
-the layout and judges it again under the release bars (run record Release
-1.0).
+from a fresh clone of the release commit with an empty build folder, rebuilt
+the layout byte for byte and judged it again under the release bars:
+``SIGNOFF PASS pierrot_fbd: 29 passed``, with every own measurement, the
+views' read-back and the equivalence proof passing (run record Release 1.0).
 
 Contents
 ~~~~~~~~

@@ -28,3 +28,6 @@ route-reset-tree,2026-12-21,fbf16f8,routed,0.710,0.000,0.112,296,0,,,reset tree 
 route-clock-merged,2026-12-21,8ad5f5b,routed,0.559,0.000,0.103,273,0,,,clock balance merged with the reset tree and RC corners; sign-off --only slack,electrical passed; register spread 0.338 ns and port registers 0.266 ns at the slow corner (targets 0.25)
 route-rehook-gate,2026-12-21,not committed,routed,0.518,0.000,0.102,273,0,,,late clock subtrees re-hung after routing with clock gates allowed to take the load; a subtree on the raster unit gate slowed the branch: spread 0.490 ns; not kept
 route-closure,2026-12-21,75b4053,sign-off,0.558,0.000,0.098,273,0,799376,38698,late subtrees re-hung on buffers of buf_8 and up; make signoff with --record on 956d764: SIGNOFF PASS 29 passed with the outline goal; spread 0.243 ns; port registers 0.170 ns; memory leads 0.47-0.52 ns; own measurements and views read-back pass
+drc-extra-closure,2026-12-21,75b4053,drc,,,,,0,,,make drc-extra on the GDS of route-closure: the kit's main and extra rules (862) ran in 63 minutes with no marker
+release-candidate,2026-12-21,3bb9511,sign-off,0.558,0.000,0.098,273,0,799376,38698,fresh clone and empty build: make signoff with --release; SIGNOFF PASS 29 passed with the record check; netlists and DEF equal to route-closure
+release-1.0,2026-12-21,c0a95b3,sign-off,0.558,0.000,0.098,273,0,799376,38698,tag v1.0; fresh clone and empty build: make signoff with --release; SIGNOFF PASS 29 passed with the record check; own measurements views read-back and final equivalence pass; netlists and DEF equal to route-closure

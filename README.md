@@ -13,16 +13,19 @@ center-stack display pipelines on a 128-bit AXI4-Stream output, up to
 
 ## Status
 
-Release 1.0 is tag `v1.0`. The routed macro is signed off: on commit 956d764,
-`make signoff` judged the layout of run `route-closure` (scripts of commit
-75b4053) and the whole sign-off run ended in `SIGNOFF PASS pierrot_fbd: 29
-passed` on 2026-12-21, with the outline fixed at RTL freeze as a goal and the
+Release 1.0 is commit c0a95b3, tagged `v1.0`. The routed macro is signed
+off: on commit 956d764, `make signoff` judged the layout of run
+`route-closure` (scripts of commit 75b4053) and the whole sign-off run ended
+in `SIGNOFF PASS pierrot_fbd: 29 passed` on 2026-12-21, with the outline fixed at RTL freeze as a goal and the
 grid fed at the SoC's feed points of the integration notes. Every measurement
 of the project's own passed on the same layout, the final netlist was proved
 equal to the RTL, and the hand-off views were read back by `make views-check`
-(425 items agree). The release run, `make signoff` with `--release` from a
-fresh clone of the release commit, is recorded in the run record Release 1.0.
-The views are delivered to SoC integration, whose acceptance is still to come.
+(425 items agree). From a fresh clone of the release commit with an empty
+build folder, `make signoff` with `--release` rebuilt the same layout byte for
+byte and ended in `SIGNOFF PASS pierrot_fbd: 29 passed` with the record
+check, and its own measurements, views, read-back and equivalence proof
+passed too (run record Release 1.0). The views are delivered to SoC
+integration, whose acceptance is still to come.
 
 Since the first sign-off the reset and clock distribution were closed at their
 causes (design review rows DR-15 and DR-16). The reset reaches every clear pin
