@@ -173,7 +173,9 @@ larger may take the load. The buffer moved is replaced by a new cell, so both
 nets lose their wires and are routed again. The first version also let a
 clock gate take the load: it hung ``clkbuf_2_2__f__00406_`` straight on the
 raster's unit gate, whose weak output then slowed every branch below it, and
-the spread grew to 0.490 ns (run ``route-rehook-gate``). On the final layout
+the spread grew to 0.490 ns (run ``route-rehook-gate``). A run before that stopped in the ECO
+after the first move, because the loop still read the buffer that it had just
+replaced (run ``route-rehook-crash``). Replaced cells are now skipped. On the final layout
 (run ``route-closure``) eight subtrees moved, among them the delay buffer
 ``clkbuf_5_3_0__00406_``, which now hangs on ``clkbuf_leaf_6__00406_``.
 

@@ -31,3 +31,7 @@ route-closure,2026-12-21,75b4053,sign-off,0.558,0.000,0.098,273,0,799376,38698,l
 drc-extra-closure,2026-12-21,75b4053,drc,,,,,0,,,make drc-extra on the GDS of route-closure: the kit's main and extra rules (862) ran in 63 minutes with no marker
 release-candidate,2026-12-21,3bb9511,sign-off,0.558,0.000,0.098,273,0,799376,38698,fresh clone and empty build: make signoff with --release; SIGNOFF PASS 29 passed with the record check; netlists and DEF equal to route-closure
 release-1.0,2026-12-21,c0a95b3,sign-off,0.558,0.000,0.098,273,0,799376,38698,tag v1.0; fresh clone and empty build: make signoff with --release; SIGNOFF PASS 29 passed with the record check; own measurements views read-back and final equivalence pass; netlists and DEF equal to route-closure
+route-scenes-broken,2026-12-21,not committed,placed,,,,,,,,stopped in the clock tree stage: a rewrite of the scenes script had dropped its later procedures (invalid command name read_modes_on_tree); restored before the next run
+route-rehook-crash,2026-12-21,not committed,routed,,,,,,,,ECO stopped after the first late subtree was re-hung: the loop read a buffer that it had just replaced (dbInst_isDoNotTouch: the object was destroyed); replaced cells are now skipped
+drc-extra-reset-global,2026-12-21,c237cf3,drc,,,,,0,,,extra DRC rules on the GDS of route-reset-global; stopped after the layout changed; five of six extra parts and the well rules had ended with no marker
+release-1.0-record,2026-12-21,c0a95b3,sign-off,,,,,,,,fresh clone with --release and --record together: SIGNOFF ERROR (CI and releases compare figures with the record); run again as release-1.0 without --record
