@@ -61,13 +61,13 @@ proc rehook_late_subtrees {} {
             if {![dict exists $subtree $buffer] || [dict exists $gone $buffer]} continue
             lassign [dict get $subtree $buffer] earliest average
             set driver [driver_of [[$buffer findITerm A] getNet]]
-            if {$driver eq "" || $earliest - $mean <= $late_subtree_tolerance || [moved_above $buffer $gone]} continue
+            if {$driver eq "" || $earliest - $mean <= $late_subtree_tolerance || [moved_above $buffer]} continue
 
             # delay from the driver's output to the registers, without the old wire
             lassign [$buffer getLocation] x y
             set own [branch_buffers [[$buffer findITerm X] getNet]]
             set reach [expr {[distance $driver $x $y] / double($dbu)}]
-            set behind [expr {$average - [output_arrival_of $driver] - $reach * $clock_wire_delay_per_um}]
+            set behind [expr {$average - [output_arrival $driver] - $reach * $clock_wire_delay_per_um}]
             set best ""
             foreach candidate $buffers {
                 if {$candidate in [list $buffer $driver] || $candidate in $own || [dict exists $gone $candidate]
@@ -77,7 +77,7 @@ proc rehook_late_subtrees {} {
                 if {[llength [$net getITerms]] > 8} continue
                 set reach [expr {[distance $candidate $x $y] / double($dbu)}]
                 if {$reach > $rehook_reach} continue
-                set landing [expr {[output_arrival_of $candidate] + $reach * $clock_wire_delay_per_um + $behind}]
+                set landing [expr {[output_arrival $candidate] + $reach * $clock_wire_delay_per_um + $behind}]
                 if {$best eq "" || abs($landing - $mean) < abs([lindex $best 1] - $mean)} {
                     set best [list $candidate $landing $net]
                 }
@@ -117,13 +117,8 @@ proc distance {inst x y} {
     expr {abs($inst_x - $x) + abs($inst_y - $y)}
 }
 
-proc output_arrival_of {inst} {
-    set pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]
-    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
-}
-
 # whether a buffer above this one in its branch has already been hung elsewhere
-proc moved_above {buffer gone} {
+proc moved_above {buffer} {
     set net [[$buffer findITerm A] getNet]
     while {[set driver [driver_of $net]] ne ""} {
         if {[string match *_rehooked [$driver getName]]} {

@@ -13,7 +13,8 @@ proc register_clock_mean {} {
 }
 
 proc output_arrival {inst} {
-    get_property [get_pins [$inst getName]/X] arrival_max_rise
+    set pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]
+    get_property [get_pins [$inst getName]/$pin] arrival_max_rise
 }
 
 # memory taps

@@ -113,10 +113,6 @@ proc free_groups {net} {
     return $groups
 }
 
-proc pin_name {iterm} {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-}
-
 proc mean_arrival {iterms} {
     set sum 0.0
     foreach iterm $iterms {

@@ -28,6 +28,10 @@ proc load_stage {stage} {
     set_dont_use $dont_use_cells
 }
 
+proc pin_name {iterm} {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -7,9 +7,6 @@ load_stage 5_scan_stitch
 # through their clear pins, so it must reach them within the output budgets. Those registers get a
 # branch of their own, a tree along the south band, while the other registers stay on the main reset
 # net, which only has to meet recovery.
-proc pin_name {iterm} {
-    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
-}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
