@@ -74,3 +74,13 @@ use the open extractor's SPEF. The recovery paths keep 4.95 ns of slack, so
 the residual does not bind. The 52 ps on ``rst_n`` at the slow corner is
 optimistic in the flow and slightly exceeds the 0.05 ns guard band; sign-off
 still shows +0.558 ns there.
+
+One stage keeps nominal wires. The clock tree stage estimates its wires from
+the extraction rules, so that its balance sees the routed block's order of
+branches (run record Clock tree balance), and those estimates ignore the
+per-corner values: on the placed layout the net ``reset_main31478`` read
+0.166 pF of wire at both the slow and the fast scene, where the scaled values
+give 0.233 pF at the slow one. The stage repairs nothing, and its balance and
+taps compare arrivals with each other, but the absolute arrivals it aims at
+are those of nominal wires. The routed block's figures are read on the scaled
+SPEF and meet their targets. This stands as an open item.

@@ -35,3 +35,4 @@ route-scenes-broken,2026-12-21,not committed,placed,,,,,,,,stopped in the clock 
 route-rehook-crash,2026-12-21,not committed,routed,,,,,,,,ECO stopped after the first late subtree was re-hung: the loop read a buffer that it had just replaced (dbInst_isDoNotTouch: the object was destroyed); replaced cells are now skipped
 drc-extra-reset-global,2026-12-21,c237cf3,drc,,,,,0,,,extra DRC rules on the GDS of route-reset-global; stopped after the layout changed; five of six extra parts and the well rules had ended with no marker
 release-1.0-record,2026-12-21,c0a95b3,sign-off,,,,,,,,fresh clone with --release and --record together: SIGNOFF ERROR (CI and releases compare figures with the record); run again as release-1.0 without --record
+route-refactor,2026-12-21,4ac8f1a,routed,,,,,0,,,two procedures written twice merged in the flow; final DEF and netlist byte for byte those of route-closure; not signed off again

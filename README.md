@@ -25,7 +25,9 @@ build folder, `make signoff` with `--release` rebuilt the same layout byte for
 byte and ended in `SIGNOFF PASS pierrot_fbd: 29 passed` with the record
 check, and its own measurements, views, read-back and equivalence proof
 passed too (run record Release 1.0). The views are delivered to SoC
-integration, whose acceptance is still to come.
+integration, whose acceptance is still to come. Commit 4ac8f1a, after the
+release, merges two procedures that the flow had written twice; its rebuild
+is byte for byte the layout of `route-closure`.
 
 Since the first sign-off the reset and clock distribution were closed at their
 causes (design review rows DR-15 and DR-16). The reset reaches every clear pin
@@ -57,6 +59,8 @@ What is open or was not checked:
   worst setup agrees within 52 ps, recovery on the reset tree within 0.31 ns
   (run record Timing at sign-off's RC corners).
 - The register clock spread meets its 0.25 ns target with 7 ps to spare.
+  The clock tree stage balances on nominal wire estimates at both corners,
+  not on sign-off's RC corners (run record Timing at sign-off's RC corners).
 - Global routing reports 273 tracks over the reduced via capacity, all with
   free tracks; detailed routing is clean.
 
