@@ -21,8 +21,8 @@ KIT_LEFS := $(addprefix $(KIT_VIEWS)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
     RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 TYPICAL_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.lib,$(MEMORY_LIBS))
 BENCH_FILES := tb/fbd_tb_pkg.sv tb/fbd_axi_memory.sv tb/pierrot_fbd_tb.sv
-MEASURE_CHECKS := gated-share scan-shift xprop ir-sources power-ratio reset-timing reset-xinject crosstalk grid-em \
-    lane-proof
+MEASURE_CHECKS := gated-share scan-shift xprop ir-sources power-ratio power-breakdown reset-timing reset-xinject crosstalk \
+    grid-em lane-proof
 
 .PHONY: measure measure-bad-inputs $(MEASURE_CHECKS)
 
@@ -163,6 +163,27 @@ power-ratio: $(MEASURE_VCD_WORKLOAD) $(MEASURE_VCD_IDLE) $(MEASURE_VCD_QUARTER) 
 	    MEASURE_VCD_QUARTER=$(MEASURE_VCD_QUARTER) \
 	    $(LAYOUT_QUERY) scripts/power_ratio.tcl > $(MEASURE_LOGS)/power_ratio.log 2>&1; \
 	    $(call verdict,power_ratio,$(MEASURE_LOGS)/power_ratio.log)
+
+# power of the workload run by class and by unit, and the memories' accesses against the least that the data
+# flow needs; the table goes to $(BREAKDOWN_TABLE), and BREAKDOWN_BEFORE names the cells table of an earlier
+# run to set beside it
+BREAKDOWN_DIR = $(MEASURE_LOGS)/breakdown
+BREAKDOWN_RUN ?= unnamed
+BREAKDOWN_TABLE ?= $(BREAKDOWN_DIR)/power_breakdown.rst
+BREAKDOWN_BEFORE ?=
+BREAKDOWN_BEFORE_RUN ?= before
+power-breakdown: $(MEASURE_VCD_WORKLOAD) $(TYPICAL_LIBS)
+	@$(call need,power_breakdown,$(MEASURE_DEF) $(MEASURE_SPEF) $(MEASURE_NETLIST) $(BREAKDOWN_BEFORE))
+	@mkdir -p $(BREAKDOWN_DIR)
+	@MEASURE_DEF=$(MEASURE_DEF) MEASURE_SPEF="$(MEASURE_SPEF)" MEASURE_LEFS="$(KIT_LEFS)" MEASURE_LIBS="$(TYPICAL_LIBS)" \
+	    MEASURE_SDC=$(SDC_FUNC) MEASURE_RC=$(KIT_VIEWS)/setRC.tcl MEASURE_VCD_WORKLOAD=$(MEASURE_VCD_WORKLOAD) \
+	    MEASURE_BREAKDOWN=$(BREAKDOWN_DIR)/cells.tsv \
+	    $(LAYOUT_QUERY) scripts/power_breakdown.tcl > $(MEASURE_LOGS)/power_breakdown.log 2>&1; \
+	    $(call verdict,power_breakdown,$(MEASURE_LOGS)/power_breakdown.log)
+	@python3 scripts/memory_accesses.py $(MEASURE_NETLIST) $(MEASURE_VCD_WORKLOAD) $(MEASURE_VCD_WORKLOAD:.vcd=.window) \
+	    $(BREAKDOWN_DIR)/memories.tsv
+	@python3 scripts/power_table.py $(BREAKDOWN_DIR)/cells.tsv $(BREAKDOWN_DIR)/memories.tsv "$(BREAKDOWN_RUN)" \
+	    $(BREAKDOWN_TABLE) $(if $(BREAKDOWN_BEFORE),$(BREAKDOWN_BEFORE) "$(BREAKDOWN_BEFORE_RUN)")
 
 measure:
 	@failed=""; \
