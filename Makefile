@@ -256,6 +256,15 @@ views: $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL)_max.spef $(MEM
 pin-table:
 	python3 scripts/pin_table.py $(BLOCK_VIEWS)/$(TOP).lef doc/pin_table.rst
 
+# size and pins of the release that the SoC floorplan holds, which make views-check holds later LEF abstracts to
+# The reference is renewed only from the LEF of a release that the floorplan takes, named in PIN_REFERENCE_RELEASE,
+# because a reference written from any other LEF would let its moved pins pass.
+PIN_REFERENCE ?= doc/pin_reference.txt
+PIN_REFERENCE_RELEASE ?= release 1.1, commit 609661f
+.PHONY: pin-reference
+pin-reference:
+	python3 scripts/pin_reference.py $(BLOCK_VIEWS)/$(TOP).lef $(PIN_REFERENCE) "$(PIN_REFERENCE_RELEASE)"
+
 # metal cover by layer over the outline, for the fill section of the integration notes
 .PHONY: metal-density
 metal-density: $(FINAL).gds
@@ -292,7 +301,8 @@ VIEWS_KIT_fast := $(KIT_VIEWS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # $(1) views folder, $(2) work folder
 VIEWS_CHECK = python3 scripts/views_check.py --views $(1) --work $(2) --top $(TOP) --layout-def $(FINAL).def \
     --map $(KIT_VIEWS)/sg13g2.map --interface doc/interface.rst --signoff $(VIEWS_SIGNOFF) \
-    --timer "$(NETLIST_QUERY)" --script scripts/views_timing.tcl --kit-slow "$(VIEWS_KIT_slow)" --kit-fast "$(VIEWS_KIT_fast)"
+    --timer "$(NETLIST_QUERY)" --script scripts/views_timing.tcl --kit-slow "$(VIEWS_KIT_slow)" --kit-fast "$(VIEWS_KIT_fast)" \
+    --pin-reference $(PIN_REFERENCE)
 
 views-check:
 	@rm -rf $(VIEWS_CHECK_DIR) && mkdir -p $(VIEWS_CHECK_DIR)

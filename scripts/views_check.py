@@ -47,6 +47,8 @@ def read_lef(path):
             pin = {"name": words[1], "rects": [], "antenna": set()}
             section = "pin"
         elif head == "END" and section == "pin" and len(words) > 1 and words[1] == pin["name"]:
+            if pin["name"] in macro["pins"]:
+                macro.setdefault("repeated", []).append(pin["name"])
             macro["pins"][pin["name"]] = pin
             section = None
         elif head == "OBS":
@@ -67,6 +69,75 @@ def read_lef(path):
         elif head == "RECT" and section == "pin":
             pin["rects"].append((layer, tuple(round(float(value), 3) for value in words[1:5])))
     return macro
+
+
+# pin reference of the release that the SoC floorplan holds
+
+def read_pin_reference(path):
+    reference = {"size": None, "pins": {}}
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "size" and len(words) == 3 and reference["size"] is None:
+                reference["size"] = (round(float(words[1]), 3), round(float(words[2]), 3))
+            elif words[0] == "pin" and len(words) == 4 and words[1] not in reference["pins"]:
+                reference["pins"][words[1]] = {"direction": words[2], "use": words[3], "rects": []}
+            elif words[0] == "rect" and len(words) == 7 and words[1] in reference["pins"]:
+                reference["pins"][words[1]]["rects"].append((words[2], tuple(round(float(value), 3) for value in words[3:])))
+            else:
+                raise ValueError
+        except ValueError:
+            raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+    if reference["size"] is None or not reference["pins"]:
+        raise ValueError(f"{path} has no size or no pins")
+    return reference
+
+
+def box(shape):
+    layer, (x0, y0, x1, y1) = shape
+    return layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+
+
+def shape_text(shape):
+    layer, rect = shape
+    return f"{layer} " + " ".join(f"{value:.3f}".rstrip("0").rstrip(".") for value in rect)
+
+
+def check_pin_reference(lef, reference):
+    record("pin reference", "size", lef.get("size") == reference["size"],
+           f"LEF {lef.get('size')}, reference {reference['size']}")
+    for name in sorted(set(lef["pins"]) | set(reference["pins"])):
+        pin, wanted = lef["pins"].get(name), reference["pins"].get(name)
+        if pin is None:
+            record("pin reference", name, False, "in the reference, not in the LEF")
+            continue
+        if wanted is None:
+            record("pin reference", name, False, "in the LEF, not in the reference")
+            continue
+        problems = []
+        if name in lef.get("repeated", []):
+            problems.append("more than one PIN of this name in the LEF")
+        for field in ("direction", "use"):
+            if pin.get(field) != wanted[field]:
+                problems.append(f"{field} {pin.get(field)}, reference {wanted[field]}")
+        shapes = sorted(box(shape) for shape in pin["rects"])
+        expected = sorted(box(shape) for shape in wanted["rects"])
+        gained = [shape for shape in shapes if shape not in expected]
+        lost = [shape for shape in expected if shape not in shapes]
+        if len(gained) == 1 and len(lost) == 1:
+            problems.append(f"{shape_text(gained[0])} in the LEF, {shape_text(lost[0])} in the reference")
+        elif gained or lost or len(shapes) != len(expected):
+            problems.append(f"{len(shapes)} rectangles in the LEF, {len(expected)} in the reference; "
+                            f"{len(lost)} of the reference not in the LEF"
+                            + (f", such as {shape_text(lost[0])}" if lost else "")
+                            + f"; {len(gained)} of the LEF not in the reference"
+                            + (f", such as {shape_text(gained[0])}" if gained else ""))
+        layers = sorted({layer for layer, rect in shapes})
+        record("pin reference", name, not problems, "; ".join(problems)
+               or f"{pin['direction']} {pin['use']}, {len(shapes)} {'rectangle' if len(shapes) == 1 else 'rectangles'} "
+               f"on {', '.join(layers)}")
 
 
 # DEF: outline, pins and the layers of signal wires
@@ -384,7 +455,8 @@ def run_timer(command, environment, log):
 
 def main():
     parser = argparse.ArgumentParser()
-    for option in ("views", "top", "layout_def", "map", "interface", "work", "timer", "signoff", "kit_slow", "kit_fast", "script"):
+    for option in ("views", "top", "layout_def", "map", "interface", "work", "timer", "signoff", "kit_slow", "kit_fast", "script",
+                   "pin_reference"):
         parser.add_argument(f"--{option.replace('_', '-')}", required=True)
     args = parser.parse_args()
     views, top = args.views, args.top
@@ -393,11 +465,16 @@ def main():
     needed = [".gds", ".lef", ".v", "_max.spef", "_min.spef", "_func.sdc", "_shift.sdc", "_func_slow.lib",
               "_func_fast.lib", "_shift_slow.lib", "_power.rst"]
     missing = [view(suffix) for suffix in needed if not os.path.isfile(view(suffix))]
-    for path in [args.layout_def, args.map, args.interface, args.script, args.signoff]:
+    for path in [args.layout_def, args.map, args.interface, args.script, args.signoff, args.pin_reference]:
         if not os.path.isfile(path):
             missing.append(path)
     if missing:
         print(f"FAIL views_check: cannot read {', '.join(missing)}")
+        sys.exit(1)
+    try:
+        reference = read_pin_reference(args.pin_reference)
+    except (OSError, ValueError) as error:
+        print(f"FAIL views_check: pin reference: {error}")
         sys.exit(1)
 
     # timing sessions first, as they take longest
@@ -422,6 +499,7 @@ def main():
         gds = read_gds(view(".gds"), top, layers)
         ports = netlist_ports(view(".v"), top)
         check_geometry(lef, design, gds, args.interface, layers, unconnected_ports(view(".v"), ports))
+        check_pin_reference(lef, reference)
         status = {name: future.result() for name, future in futures.items()}
 
     check_timing(views, top, ports, sessions, status, args)
