@@ -11,7 +11,10 @@ DR-14 from a second reading of the plan's reset and command rules against a
 reset of the block alone. DR-15 and DR-16 come from the review of the reset
 and clock distribution after the first signed-off layout, and DR-17 and DR-18
 from the review of the hand-off's open risks on the layout of release 1.0.
-Neither of those needed a change of the layout, so release 1.1 has no ECO. Severity S is serious and M minor. The fixes are part of the
+Neither of those needed a change of the layout, so release 1.1 has no ECO.
+DR-19 to DR-21 come from the reviews of the two clock gating changes of
+release 1.2, each read against the specification and the change alone.
+Severity S is serious and M minor. The fixes are part of the
 specification.
 
 .. list-table::
@@ -215,6 +218,44 @@ specification.
        ``route-closure``, and ``make lane-proof`` on the RTL, each with a
        bad input that fails it (a late clear, and an RTL copy that loads
        ``row`` without its valid bit)
+   * - DR-19
+     - M
+     - The transposing array, now written and read in place with a gate per
+       element, forced its write position to 1 on ``first_beat_load``. The
+       write enables are masked by ``coefficient_valid``, which meets
+       ``first_beat_load`` only at step 15 in a tile that follows another
+       16 cycles later, where the count gives 1 too. The term changed no
+       enable in any reachable state and only put ``tile_beat`` on the
+       decode.
+     - The term was removed. The review found the column pass fed the same
+       values in the same cycles as by the shifting array, for tiles back
+       to back, after a gap, after reset and in scan shift, and no element
+       written before its old value is read.
+     - testbench (sign-off ``bench``, ``coverage``, ``mutants``), the unit
+       benches, ``make lane-proof`` with the element flags, equivalence of
+       the final netlist
+   * - DR-20
+     - M
+     - The kept rows of the reconstruction, one per line behind a gate of
+       its own, are read for the raster write through a select by
+       ``wr_line``. Bits 31:0 of ``wr_data`` therefore no longer come from a
+       flop, as the section Internal interfaces required of every signal it
+       names, and the select sits on the wire from the lane to the raster.
+     - The interface table marks bits 31:0 of ``wr_data`` as combinational.
+       A register behind the select would take 96 more flops with clocks in
+       half of the row cycles, which the power target of release 1.2 does
+       not leave. The path is timed by sign-off at both corners.
+     - sign-off ``slack`` at both corners on run ``power-final``
+   * - DR-21
+     - M
+     - While a lane runs without making rows (about ten cycles after a tile
+       that follows a gap), ``wr_line`` still steps, so bits 31:0 of
+       ``wr_data`` switch through the four kept rows, where the last row of
+       a shift register stood still.
+     - None. The write port is read only with ``wr_valid``, and the power
+       runs measure what the switching costs.
+     - ``make power-ratio`` and ``make power-breakdown`` on run
+       ``power-final``
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full

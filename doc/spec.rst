@@ -107,8 +107,12 @@ scalable and fast 2-D Hadamard transform for HEVC video encoder (section
 register array. In cycle ``i`` of the next sub-block period the second pass
 (the column pass) reads row ``i`` of the array, multiplies it by ``H`` and
 emits residual row ``i`` after the rounding shift. The two passes stream
-without a bubble between sub-blocks, so the array is double-buffered or
-read and written in alternate orientation.
+without a bubble between sub-blocks, so the array is read and written in
+place in alternate orientation. In one sub-block the row pass writes column
+``j`` in cycle ``j`` while the column pass reads the same four elements as
+row ``j`` of the sub-block before, and in the next sub-block rows and columns
+change places. Each of the 16 elements has a clock gate of its own and takes
+a clock only in the cycle that writes it.
 
 Prediction and reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,6 +137,11 @@ direction  name         prediction ``P[x]``, x = 0 to 3
 The reconstructed sample is ``clip(P[x] + R[i][x], 0, 255)``. Every row
 depends on the one before it, so prediction, residual add and clip form a
 loop of one cycle per row, and nothing else is placed on that loop.
+
+The lane keeps the last reconstructed row of each line, four rows in all,
+each behind a clock gate that opens when its line is made. The left edge of
+a sub-block reads column 3 of the first three, and the raster write pairs a
+row with the same line of the sub-block before.
 
 A tile whose read ended in an AXI error response is decoded as a flat tile of
 value 0. Every one of its 64 samples is output as 0.
@@ -339,7 +348,9 @@ signal              bits   meaning
 ``wr_line``         2      tile line 0 to 3
 ``wr_x``            7      tile index in the row
 ``wr_last``         1      last word of the row's last tile (ram1, line 3)
-``wr_data``         64     sample ``n`` of the half in bits ``8n+7:8n``
+``wr_data``         64     sample ``n`` of the half in bits ``8n+7:8n``; bits
+                           31:0 are combinational, the kept row of line
+                           ``wr_line`` selected by ``wr_line``
 ==================  =====  ====================================================
 
 The first ram0 write of a tile comes ``RECON_WRITE_DELAY`` cycles after
@@ -519,7 +530,9 @@ Clock gates are written in the RTL as ``fbd_clock_gate`` (sg13g2_slgcp_1,
 with ``scan_en`` on its test enable). A unit gate opens each lane and its
 reconstruction, the profile table, the tile buffer datapath and the raster
 datapath from a registered busy flag. Stage gates inside a unit open on the
-valid bit of the stage ahead and clock data registers only. Valid bits stay
+valid bit of the stage ahead and clock data registers only, and in a lane
+each element of the transposing array and each kept row has a gate of its
+own. Valid bits stay
 on the unit clock, because a valid bit behind its own stage gate could never
 clear. Every enable comes from a register decoded one cycle early, with at
 most two gate levels before the clock gate. The unit gates of the tile

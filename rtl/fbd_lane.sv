@@ -33,13 +33,13 @@ module fbd_lane (
   logic                  dequantized_valid;
   logic                  column_valid;
   logic                  residual_valid;
-  logic                  transpose_enable;
+  logic [3:0]            transpose_row;
+  logic [3:0]            transpose_column;
 
   logic                  beat0_clk;
   logic                  beat1_clk;
   logic                  entry_clk;
   logic                  dequantized_clk;
-  logic                  transpose_clk;
   logic                  residual_clk;
 
   logic [7:0]            tile_base;
@@ -79,6 +79,7 @@ module fbd_lane (
 
   logic [3:0][17:0]      row_pass;
   logic                  vertical;
+  logic [3:0]            position;
   logic [3:0][3:0][17:0] transpose;
   logic [3:0][17:0]      column_in;
   logic [3:0][19:0]      column_pass;
@@ -125,6 +126,8 @@ module fbd_lane (
       column_valid <= 1'b0;
       residual_valid <= 1'b0;
       vertical <= 1'b0;
+      transpose_row <= 4'd0;
+      transpose_column <= 4'd0;
     end else begin
       second_beat <= first_beat_load;
       step <= first_beat_load ? 4'd0 : step + 4'd1;
@@ -136,6 +139,16 @@ module fbd_lane (
       column_valid <= (step == 4'd6) ? dequantized_valid : column_valid;
       residual_valid <= column_valid;
       vertical <= vertical ^ (step[1:0] == 2'd2);
+      transpose_row <= {4{coefficient_valid & (vertical ^ (step[1:0] == 2'd2))}} & position;
+      transpose_column <= {4{coefficient_valid & ~(vertical ^ (step[1:0] == 2'd2))}} & position;
+    end
+  end
+
+  // Group j of a sub-block is in the dequantizer in the step with step[1:0] = j + 3, so the
+  // next cycle's array position is step[1:0] + 2.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      position[i] = 2'(step[1:0] + 2'd2) == 2'(i);
     end
   end
 
@@ -263,31 +276,34 @@ module fbd_lane (
   );
 
   // transposing register array
-  // Shifting alternates between upwards and leftwards each sub-block, so one array holds the
-  // sub-block being written while the previous one is read out.
-  assign transpose_enable = dequantized_valid | column_valid;
+  // The array is written and read in alternate orientation each sub-block: rows in one, columns in
+  // the next, so the row just read is the one written in the same cycle. Every element has its own
+  // gate and takes a clock only in the cycle that writes it.
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    for (genvar c = 0; c < 4; c++) begin : g_element
+      logic element_clk;
 
-  fbd_clock_gate u_transpose_gate (
-    .clk(lane_clk),
-    .enable(transpose_enable),
-    .scan_en(scan_en),
-    .gclk(transpose_clk)
-  );
+      fbd_clock_gate u_gate (
+        .clk(lane_clk),
+        .enable(transpose_row[r] | transpose_column[c]),
+        .scan_en(scan_en),
+        .gclk(element_clk)
+      );
 
-  always_ff @(posedge transpose_clk) begin
-    if (vertical) begin
-      transpose[2:0] <= transpose[3:1];
-      transpose[3] <= row_pass;
-    end else begin
-      for (int r = 0; r < 4; r++) begin
-        transpose[r] <= {row_pass[r], transpose[r][3:1]};
+      always_ff @(posedge element_clk) begin
+        transpose[r][c] <= vertical ? row_pass[c] : row_pass[r];
       end
     end
   end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      column_in[k] = vertical ? transpose[0][k] : transpose[k][0];
+      column_in[k] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (2'(step[1:0] + 2'd1) == 2'(i)) begin
+          column_in[k] = vertical ? transpose[i][k] : transpose[k][i];
+        end
+      end
     end
   end
 

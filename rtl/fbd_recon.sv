@@ -26,7 +26,6 @@ module fbd_recon (
   logic                  last_tile;
   logic                  row_valid;
   logic                  row_clk;
-  logic                  history_clk;
   logic [3:0][7:0]       above;
   logic [9:0]            above_sum;
   logic [7:0]            mean;
@@ -35,6 +34,7 @@ module fbd_recon (
   logic [3:0][7:0]       sample;
   logic [3:0][7:0]       row;
   logic [3:0][3:0][7:0]  history;
+  logic [3:0][7:0]       paired;
 
   // edges, directions and tag of the tile in reconstruction
   // Row i of sub-block k is made in step 8 + 4k + i, modulo 16.
@@ -87,7 +87,7 @@ module fbd_recon (
       if (edge_base) begin
         above[x] = base;
       end else if (edge_left) begin
-        above[x] = history[2 - x][3];
+        above[x] = history[x][3];
       end else begin
         above[x] = row[x];
       end
@@ -130,13 +130,6 @@ module fbd_recon (
     .gclk(row_clk)
   );
 
-  fbd_clock_gate u_history_gate (
-    .clk(clk),
-    .enable(row_valid),
-    .scan_en(scan_en),
-    .gclk(history_clk)
-  );
-
   always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
       row <= '0;
@@ -145,15 +138,28 @@ module fbd_recon (
     end
   end
 
-  // The write pairs the row just made with the row of the sub-block before, four rows back.
-  always_ff @(posedge history_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      history <= '0;
-    end else begin
-      history <= {history[2:0], row};
+  // Line i of the last sub-block stays in history[i] until line i of the next one replaces it, so
+  // the write pairs the row just made with the same line of the sub-block before.
+  for (genvar i = 0; i < 4; i++) begin : g_history
+    logic line_clk;
+
+    fbd_clock_gate u_gate (
+      .clk(clk),
+      .enable(row_valid & (wr_line == 2'(i))),
+      .scan_en(scan_en),
+      .gclk(line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        history[i] <= '0;
+      end else begin
+        history[i] <= row;
+      end
     end
   end
 
-  assign wr_data = {row, history[3]};
+  assign paired = history[wr_line];
+  assign wr_data = {row, paired};
 
 endmodule

@@ -106,13 +106,10 @@ module lane_proof (
       if (entry_seen) nonzero_seen <= 1'b1;
       if (u_lane_a.coefficient_valid) dequantized_seen <= 1'b1;
       if (u_lane_a.column_valid) residual_seen <= 1'b1;
-      if (u_lane_a.transpose_enable) begin
-        if (u_lane_a.vertical) begin
-          transpose_seen[2:0] <= transpose_seen[3:1];
-          transpose_seen[3] <= {4{dequantized_seen}};
-        end else begin
-          for (int r = 0; r < 4; r++) begin
-            transpose_seen[r] <= {dequantized_seen, transpose_seen[r][3:1]};
+      for (int r = 0; r < 4; r++) begin
+        for (int k = 0; k < 4; k++) begin
+          if (u_lane_a.transpose_row[r] || u_lane_a.transpose_column[k]) begin
+            transpose_seen[r][k] <= dequantized_seen;
           end
         end
       end
@@ -123,12 +120,12 @@ module lane_proof (
   always_comb begin
     stage_control: assert ({u_lane_a.claim_held, u_lane_a.idle, u_lane_a.second_beat, u_lane_a.step, u_lane_a.fetch_valid,
         u_lane_a.entry_valid, u_lane_a.coefficient_valid, u_lane_a.dequantized_valid, u_lane_a.column_valid,
-        u_lane_a.residual_valid, u_lane_a.vertical, u_lane_a.u_recon.edge_base, u_lane_a.u_recon.edge_left,
-        u_lane_a.u_recon.row_valid}
+        u_lane_a.residual_valid, u_lane_a.vertical, u_lane_a.transpose_row, u_lane_a.transpose_column,
+        u_lane_a.u_recon.edge_base, u_lane_a.u_recon.edge_left, u_lane_a.u_recon.row_valid, u_lane_a.u_recon.wr_line}
         == {u_lane_b.claim_held, u_lane_b.idle, u_lane_b.second_beat, u_lane_b.step, u_lane_b.fetch_valid,
         u_lane_b.entry_valid, u_lane_b.coefficient_valid, u_lane_b.dequantized_valid, u_lane_b.column_valid,
-        u_lane_b.residual_valid, u_lane_b.vertical, u_lane_b.u_recon.edge_base, u_lane_b.u_recon.edge_left,
-        u_lane_b.u_recon.row_valid});
+        u_lane_b.residual_valid, u_lane_b.vertical, u_lane_b.transpose_row, u_lane_b.transpose_column,
+        u_lane_b.u_recon.edge_base, u_lane_b.u_recon.edge_left, u_lane_b.u_recon.row_valid, u_lane_b.u_recon.wr_line});
     if (beat0_seen) begin
       first_beat: assert ({u_lane_a.tile_base, u_lane_a.tile_profile, u_lane_a.tile_directions, u_lane_a.payload_low,
           u_lane_a.tile_error, u_lane_a.tile_bank, u_lane_a.tile_last, u_lane_a.tile_x}
@@ -198,13 +195,20 @@ module lane_proof (
       assert (u_lane_a.step >= 4'd3 && u_lane_a.step <= 4'd6);
       for (int r = 0; r < 4; r++) begin
         for (int k = 0; k < 4; k++) begin
-          if ((u_lane_a.vertical ? r : k) + u_lane_a.step >= 7) begin
+          if ((u_lane_a.vertical ? r : k) + 4 <= u_lane_a.step) begin
             assert (transpose_seen[r][k]);
           end
         end
       end
     end
 
+
+    // The array's write selects name the element index of the group in the dequantizer, rows or columns
+    // as the orientation says.
+    assert ((u_lane_a.transpose_row | u_lane_a.transpose_column)
+        == (u_lane_a.dequantized_valid ? 4'(1) << 2'(u_lane_a.step[1:0] + 2'd1) : 4'd0));
+    assert (u_lane_a.transpose_row == 4'd0 || u_lane_a.vertical);
+    assert (u_lane_a.transpose_column == 4'd0 || !u_lane_a.vertical);
 
     // stage timing
     if (u_lane_a.step != 4'd0) begin
