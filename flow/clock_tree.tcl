@@ -69,12 +69,69 @@ foreach gate $clock_gates {
 route_globally
 estimate_parasitics -global_routing
 
+# leaf buffers
+# The builder sizes the leaves for a slew aim of its own and gave most leaves of eight clock pins a
+# buffer of four or eight drives. A leaf drives some 25 fF, so each goes down one size at a time while the
+# slew at every one of its clock pins stays within the aim. A cell given to the builder as the leaf
+# instead made it split the clusters, with 600 more buffers.
+proc leaf_slew {leaf} {
+    set worst 0.0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+        }
+    }
+    return $worst
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set registers 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] eq "NULL"} {
+            set registers 0
+        }
+    }
+    if {$registers} {
+        lappend leaves $inst
+    }
+}
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
+set resized [dict create]
+while {[llength $leaves]} {
+    global_route -start_incremental
+    set tried {}
+    foreach leaf $leaves {
+        set master [[$leaf getMaster] getName]
+        if {![dict exists $smaller $master]} continue
+        $leaf swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+        lappend tried [list $leaf $master]
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set leaves {}
+    global_route -start_incremental
+    foreach entry $tried {
+        lassign $entry leaf master
+        if {[leaf_slew $leaf] > $clock_leaf_slew} {
+            $leaf swapMaster [[ord::get_db] findMaster $master]
+        } else {
+            dict set resized [$leaf getName] [[$leaf getMaster] getName]
+            lappend leaves $leaf
+        }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+detailed_placement
+puts "clock tree: [dict size $resized] leaf buffers made smaller, [llength [lsearch -all [dict values $resized] sg13g2_buf_2]] of them to the two-drive buffer"
+
 # branch balance
 # The builder balances gated branches against each other only coarsely, which left the command
-# parser's gates 0.3 ns ahead of the tile buffer's on the routed block. A buffer goes ahead of a gate,
-# or ahead of a group of free registers on one net, while the mean arrival of its registers, and of
-# those behind every gate below it, stays short of the latest branch by more than the tolerance, which
-# is about half a buffer's delay.
+# parser's gates 0.3 ns ahead of the tile buffer's on the routed block. A buffer goes behind a gate,
+# where it switches only while the gate is open, or ahead of a group of free registers on one net,
+# while the mean arrival of its registers, and of those behind every gate below it, stays short of the
+# latest branch by more than the tolerance, which is about half a buffer's delay.
 proc branch_loads {net} {
     set flops {}
     set gates {}
@@ -121,7 +178,7 @@ proc mean_arrival {iterms} {
     expr {$sum / [llength $iterms]}
 }
 
-proc delay_ahead {pins cell x y} {
+proc delay_before {pins cell x y} {
     global block
     set buffer [insert_buffer -buffer_cell $cell -load_pins [lmap iterm $pins {pin_name $iterm}] \
         -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
@@ -178,7 +235,8 @@ for {set round 1} {$round <= 12} {incr round} {
     foreach gate $order {
         if {$gate in $moved || $target - [latest $gate] <= $branch_tolerance} continue
         lassign [$gate getLocation] x y
-        delay_ahead [list [$gate findITerm CLK]] $branch_delay_cell $x $y
+        set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        delay_before $loads $branch_delay_cell $x $y
         lappend moved {*}[inside $gate]
         incr inserted
     }
@@ -187,7 +245,7 @@ for {set round 1} {$round <= 12} {incr round} {
         if {$target - [mean_arrival $group] <= $branch_tolerance} continue
         set driver [driver_of [[lindex $group 0] getNet]]
         lassign [$driver getLocation] x y
-        delay_ahead $group [[$driver getMaster] getName] $x $y
+        delay_before $group [[$driver getMaster] getName] $x $y
         incr inserted
     }
     global_route -end_incremental
@@ -201,7 +259,7 @@ foreach cell $delay_cells {
     $cell setDoNotTouch 1
     [[$cell findITerm X] getNet] setDoNotTouch 1
 }
-puts "clock tree: [llength $delay_cells] delay buffers ahead of early branches in [expr {$round - 1}] rounds"
+puts "clock tree: [llength $delay_cells] delay buffers on early branches in [expr {$round - 1}] rounds"
 
 read_modes_on_tree
 estimate_parasitics -global_routing

@@ -10,10 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::dbu} }
 proc dbu {value} { expr {round($value * $::dbu)} }
 
-# outline from the measured area
+# area to place
 # The flops are counted at the size of their scan twins, which the swap brings in next, and the
 # placement's own cells are allowed for.
-set library [lindex [[ord::get_db] getLibs] 0]
 set cell_area 0.0
 set scan_growth 0.0
 set macro_area 0.0
@@ -32,19 +31,16 @@ foreach inst [$block getInsts] {
         incr flops
     }
 }
-set site_master [$library findSite $site]
-set site_width [um [$site_master getWidth]]
-set row_height [um [$site_master getHeight]]
 set repair_growth [expr {($cell_area + $scan_growth) * $placement_growth}]
 set placed_area [expr {$cell_area + $scan_growth + $repair_growth + $macro_area}]
 set core_area [expr {$placed_area / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
 puts [format "floorplan: standard cells %.0f um2 + scan %.0f um2 (%d flops) + placement %.0f um2 (%.0f%%) + macros %.0f um2 = %.0f um2" \
     $cell_area $scan_growth $flops $repair_growth [expr {$placement_growth * 100}] $macro_area $placed_area]
-puts [format "floorplan: at %.0f%% the core needs %.0f um2; at %.1f:1 that is %.2f x %.2f um on the %.2f x %.2f grid (%.2f%%)" \
-    [expr {$utilization * 100}] $core_area $aspect_ratio $core_width $core_height $site_width $row_height \
-    [expr {100 * $placed_area / ($core_width * $core_height)}]]
+
+# The outline was fixed at RTL freeze and stays, so that the block keeps its place in the SoC floorplan.
+lassign $core_size core_width core_height
+puts [format "floorplan: at %.0f%% the core would need %.0f um2; the fixed core of %.2f x %.2f um gives %.2f%%" \
+    [expr {$utilization * 100}] $core_area $core_width $core_height [expr {100 * $placed_area / ($core_width * $core_height)}]]
 
 lassign $core_margin margin_x margin_y
 set core_x0 $margin_x

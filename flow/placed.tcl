@@ -166,6 +166,53 @@ foreach port {scan_en test_mode} {
 # The repair also builds the buffer trees of scan_en and the reset.
 estimate_parasitics -placement
 repair_design
+
+# tie cells of the memories
+# The repair gives every tied memory pin a tie cell of its own, over a thousand in all. The pins of one
+# memory that one tie level holds share a cell, eight at most, the fanout limit, in their order along the
+# memory's edge, and the cell stands at their centre. Each shared net is kept from later repairs, which
+# would split it again.
+set merged 0
+set memories [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+foreach memory $memories {
+    set tied {}
+    foreach iterm [$memory getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+        set tie [driver_of $net]
+        if {$tie eq "" || ![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        dict lappend tied [[$tie getMaster] getName] [list [$box xCenter] [$box yCenter] $iterm $tie]
+    }
+    dict for {level pins} $tied {
+        set pins [lsort -integer -index 1 [lsort -integer -index 0 $pins]]
+        for {set first 0} {$first < [llength $pins]} {incr first 8} {
+            set group [lrange $pins $first [expr {$first + 7}]]
+            lassign [lindex $group 0] - - - keep
+            set keep_net [[$keep findITerm [expr {$level eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]] getNet]
+            set sum_x 0
+            set sum_y 0
+            foreach pin $group {
+                lassign $pin x y iterm tie
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                if {$tie eq $keep} continue
+                set net [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $keep_net
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+                incr merged
+            }
+            set_dont_touch [get_nets [$keep_net getName]]
+            set master [$keep getMaster]
+            $keep setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] \
+                [expr {$sum_y / [llength $group] - [$master getHeight] / 2}]
+        }
+    }
+}
+puts "placed: $merged memory tie cells merged into their neighbours"
+
 detailed_placement
 check_placement -verbose
 

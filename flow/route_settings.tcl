@@ -1,5 +1,8 @@
 # clock tree
 set clock_max_skew 0.15
+# slew at register clock pins that a smaller leaf buffer may reach, slow corner, in ns; the builder's own
+# leaves reach 0.113 ns, and sign-off allows 0.15 ns at the typical corner, where slews are a third lower
+set clock_leaf_slew 0.14
 set memory_clock_buffer sg13g2_buf_8
 # lead of the memory clock pins over the register leaves, in ns
 set memory_clock_lead 0.5
@@ -27,8 +30,9 @@ set rc_scale {slow 1.12 fast 0.88}
 # Slew and load keep a share in hand for the detours of detailed routing round the memories.
 set design_slew_margin 10
 set design_cap_margin 10
-# hold slack kept in hand at every end; the memories' inputs need it
-set hold_margin 0.1
+# Hold slack kept in hand at every end. On four routed layouts the flow's worst hold lay at most 9 ps
+# above sign-off's, so 0.02 ns covers its extraction twice over (run record Power recovery).
+set hold_margin 0.02
 # Guard band on setup over sign-off's slow corner, for what the estimates of later changes leave out.
 set setup_margin 0.05
 

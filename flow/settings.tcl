@@ -22,10 +22,12 @@ set dont_use_cells {sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dlh* sg13g2_dll* sg13g2_eb
 
 # floorplan
 set utilization 0.54
-# share of the standard-cell area that placement adds before the placed check: a tie cell for each
-# tied macro pin, the port buffers, the trees of scan_en and the reset, and design-rule buffers
+# share of the standard-cell area that placement adds before the placed check: tie cells for the
+# tied macro pins, the port buffers, the trees of scan_en and the reset, and design-rule buffers
 set placement_growth 0.07
 set aspect_ratio 2.0
+# core of the outline fixed at RTL freeze, on the 0.48 x 3.78 um grid, in um
+set core_size {2386.08 1194.48}
 set core_margin {9.6 7.56}
 set macro_channel 100.0
 set south_band 150.0

@@ -3,6 +3,11 @@ design = "design.json"
 # time-outs doubled for the decks on a die of 2.9 mm2
 patience = 2
 
+# Release 1.2 must spend less than release 1.1, whose layout this check put at 44.04 mW.
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
 [files]
 synth = "build/synth/pierrot_fbd.v"
 def = "build/flow/14_final.def"
