@@ -12,6 +12,48 @@ proc register_clock_mean {} {
     expr {$sum / $count}
 }
 
+# leaf buffers of the register tree, and the worst slew at the clock pins of one
+proc register_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        set registers 1
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] eq "NULL"} {
+                set registers 0
+            }
+        }
+        if {$registers} {
+            lappend leaves $inst
+        }
+    }
+    return $leaves
+}
+
+proc leaf_slew {leaf} {
+    set worst 0.0
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# A leaf whose clock pins come out slower than the aim on extracted wires goes up one size at a time.
+proc enlarge_slow_leaves {} {
+    global clock_leaf_slew
+    set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    set enlarged {}
+    foreach leaf [register_leaves] {
+        while {[leaf_slew $leaf] > $clock_leaf_slew && [dict exists $larger [[$leaf getMaster] getName]]} {
+            $leaf swapMaster [[ord::get_db] findMaster [dict get $larger [[$leaf getMaster] getName]]]
+            dict set enlarged [$leaf getName] 1
+        }
+    }
+    return [dict size $enlarged]
+}
+
 proc output_arrival {inst} {
     set pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]
     get_property [get_pins [$inst getName]/$pin] arrival_max_rise

@@ -74,28 +74,7 @@ estimate_parasitics -global_routing
 # buffer of four or eight drives. A leaf drives some 25 fF, so each goes down one size at a time while the
 # slew at every one of its clock pins stays within the aim. A cell given to the builder as the leaf
 # instead made it split the clusters, with 600 more buffers.
-proc leaf_slew {leaf} {
-    set worst 0.0
-    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max])}]
-        }
-    }
-    return $worst
-}
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
-    set registers 1
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] eq "NULL"} {
-            set registers 0
-        }
-    }
-    if {$registers} {
-        lappend leaves $inst
-    }
-}
+set leaves [register_leaves]
 set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
 set resized [dict create]
 while {[llength $leaves]} {

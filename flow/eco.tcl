@@ -58,6 +58,7 @@ global_route -start_incremental
 source [file dirname [info script]]/clock_taps.tcl
 source [file dirname [info script]]/clock_rehook.tcl
 puts "eco: [rehook_late_subtrees] late clock subtrees hung from earlier buffers"
+puts "eco: [enlarge_slow_leaves] leaf buffers made larger for the slew at their clock pins"
 repair_after_tree
 detailed_placement
 retune_memory_taps
@@ -99,6 +100,17 @@ global_route -end_incremental
 if {$rerouted} {
     detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1
 }
+
+# antennas on the detailed routes
+# The nets routed again here had no margin under the antenna ratios, and sign-off's reading of the
+# routes put one memory address net 1% over its ratio where the router's put it under. Nets within the
+# margin get a bridge or a diode, and the router then cleans up after them.
+set_dont_use [lsearch -all -inline -not $dont_use_cells sg13g2_antennanp]
+set cured [repair_antennas sg13g2_antennanp -ratio_margin $eco_antenna_margin]
+puts "eco: [expr {[string is integer -strict $cured] ? $cured : [llength $cured]}] antenna diodes added on detailed routes"
+check_placement -verbose
+detailed_route -output_drc $reports/13_eco_drc_antennas.rpt -verbose 1
+set_dont_use $dont_use_cells
 filler_placement $fill_cells
 global_connect
 extract_parasitics

@@ -52,4 +52,6 @@ set margin_adjustment 0.95
 
 # antennas and fill
 set antenna_margin 20
+# margin under the antenna ratios kept on the nets that the ECO routes again, in percent
+set eco_antenna_margin 5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
