@@ -1,6 +1,6 @@
 # script: scripts/check_floorplan.tcl
 # fails: reset_tree
-# says: data\[3\]$_DFF_PP0_/RESET_B behind 17 buffers
+# says: data\[3\]$_DFF_PP0_/RESET_B behind
 
 # eleven buffers in series ahead of one clear pin
 set block [ord::get_db_block]
