@@ -1,6 +1,104 @@
 Pierrot-FBD release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 spends less power than release 1.1 on the same outline and pins,
+so it drops into the SoC floorplan in place of release 1.1. The causes came
+from a breakdown of release 1.1's power by class of cell and by unit (run
+record Where the power goes on release 1.1): the lanes' transposing arrays
+and row histories shifted every element in nearly every cycle, the clock
+tree's leaves were larger than their load needed, the flow's hold margin
+was five times what its correlation with sign-off called for, and every tied
+memory pin had a tie cell of its own. Each was fixed at its cause (run record
+Power recovery, design review rows DR-19 to DR-21).
+
+The layout is that of run ``power-final``, tagged ``v1.2``. Its whole
+sign-off run (``make signoff`` with ``--record`` on commit 963572f) ended in
+``SIGNOFF PASS pierrot_fbd: 29 passed``. One own measurement fails and stands
+in ``signoff/pending``: a long net of the clock tree moves by 0.245 of the
+supply at the fast corner under crosstalk, against the specification's 0.2.
+Four attempts to mend it missed the area target or sign-off's hold (run
+record Power recovery).
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - standard cells and clock network, full load (typical corner)
+     - 37.284 mW
+     - 32.422 mW
+   * - whole block with memories, full load
+     - 57.887 mW
+     - 53.026 mW
+   * - idle, share of full load
+     - 5.1%
+     - 5.0%
+   * - quarter tile rate, share of full load
+     - 36.2%
+     - 36.4%
+   * - sign-off's ``power`` figure
+     - 44.04 mW
+     - 39.93 mW
+   * - flop clock pins
+     - 13.279 mW
+     - 9.401 mW
+   * - clock tree buffers and inverters
+     - 7.931 mW
+     - 6.121 mW
+   * - combinational logic
+     - 5.495 mW
+     - 6.439 mW
+   * - repair and hold buffers
+     - 2.527 mW
+     - 2.353 mW
+   * - memories
+     - 20.604 mW
+     - 20.604 mW
+   * - standard-cell area
+     - 799,376 um2
+     - 798,276 um2
+   * - placed cells
+     - 38,698
+     - 38,318
+   * - flops
+     - 7,908
+     - 7,932
+   * - clock gates
+     - 83
+     - 137
+   * - hold buffers
+     - 2,511
+     - 1,388
+   * - tie cells
+     - 1,529
+     - 449
+   * - setup slack, slow corner
+     - +0.558 ns
+     - +0.444 ns
+   * - hold slack, fast corner
+     - +0.098 ns
+     - +0.073 ns
+   * - die and pins
+     - 2,405.28 x 1,209.60 um, 380 pins
+     - the same, held by ``make views-check``
+
+The RTL of the lanes changed (the transposing array is written in place
+with a clock gate per element, and the reconstruction keeps one row per line
+behind a gate of its own), so the specification's sections Inverse
+transform, Prediction and reconstruction, Reconstruction to raster
+(``wr_data`` bits 31:0 are now combinational) and Clocking changed with it.
+The ports, the command set and the throughput did not change. The layout
+scripts keep the outline of RTL freeze, share tie cells of the memories,
+size the clock leaves to their load and keep a hold margin of 0.02 ns.
+
 Release 1.1
 -----------
 

@@ -142,8 +142,8 @@ the assertion control fails from random starts on the raster's bank select
 assertion at the first edge (two of eight starts of ``test=idle`` in each
 simulator). A raster assertion made always false fires from the first edge
 after the release in both simulators, so the assertions are on again after
-the bench's reset. The probe fails on the two mutants that survive sign-off
-in the clock gates: ``u_raster.reset_hold`` stuck at 0 in the unit gate's
+the bench's reset. The probe fails on the mutants that survive sign-off
+in the clock gates, among them: ``u_raster.reset_hold`` stuck at 0 in the unit gate's
 enable (the raster's gate is closed at every edge of the power-up reset) and
 ``u_tile_buf.unit_open`` stuck at 1 (the tile buffer's gate is open at idle
 edges), from zeros and from random starts.
@@ -174,13 +174,14 @@ block and bench (``+verilator+rand+reset+2``).
 Coverage and mutants
 --------------------
 
-The testbench covers every RTL line and branch (100% of each, 745 lines and
-245 branches, sign-off coverage check). The sign-off mutant check catches 27
-of 30 mutants over all modules and 19 of 20 in control logic, above its bars
-of 85% and 70%. Both figures are from the function checks of sign-off on
-commit e3e64b7 (run record Testbench survivors and random start). Four
-mutants survive sign-off's runs, the same four as in the whole sign-off run
-on commit cc26ceb:
+The testbench covers every RTL line and branch (100% of each, sign-off
+coverage check). The sign-off mutant check catches 26 of 30 mutants over all
+modules and 19 of 20 in control logic, above its bars of 85% and 70%, in the
+whole sign-off run on commit 3d4a839 of release 1.2 (run ``power-final``).
+Release 1.1 caught 27 of 30 (commit e3e64b7, run record Testbench survivors
+and random start). The RTL of release 1.2 changed the lanes, so the draw of
+mutants changed, and one more survives, the fifth in the table below. The
+testbench is locked for release 1.2 and was not changed.
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +211,12 @@ on commit cc26ceb:
      - The unit clock runs in every cycle, which costs power and changes no
        port. The clock gate probe catches it, and the power ratios measure
        it.
+   * - ``scan_en`` stuck at 1 at the test enable of ``u_lane[2]``'s unit
+       gate
+     - The lane clock runs in every cycle, which changes no port. The clock
+       gate probe catches it: a copy of the RTL with the test enable of
+       every lane's unit gate at 1 fails the probe's four ``test=idle`` runs
+       in each simulator and passes its ``test=reset`` runs.
 
 The inverted ``test_mode`` select of ``fbd_reset_sync``, which survived
 earlier draws, was drawn again and caught by ``test=idle``, since the
@@ -222,7 +229,9 @@ Known weaknesses
 
 * The clock gate probe reaches inside the block, which sign-off's testbench
   may not, so it runs outside sign-off. Sign-off's mutant figures therefore
-  count the two mutants that only the probe catches as survivors.
+  count the three mutants that only the probe catches as survivors. The
+  probe watches the 26 gates that ``clk`` feeds directly, not the gates of
+  the transposing arrays and kept rows inside the lanes.
 * In sign-off only ``test=reset`` starts from random values, and only in
   Verilator. The four-state simulator's random starts cover the block alone
   and run in the probe. Sign-off's gate-level runs add their own start

@@ -414,3 +414,16 @@ What was not checked
   mode ``func``.
 - The layout was not rebuilt for this run. The scaled SPEF files are those
   that the final stage writes.
+
+Release 1.2
+-----------
+
+Release 1.2 writes the transposing array in place with a gate per element
+and keeps one reconstructed row per line (run record Power recovery). The
+proof's element flags now follow the element writes, the array's registered
+write selects join the stage control that the copies agree on, and so does
+``wr_line``, which picks the kept row that the write port reads. With these,
+``make lane-proof`` proves 81 assertions by induction at depth 3 in 536 s on
+the RTL of commit edac9bf. Before ``wr_line`` joined the stage control, the
+induction failed on the reconstruction's registers from a state in which the
+two copies had written different kept rows.

@@ -45,3 +45,16 @@ lane-proof,2026-12-21,45c0b50,measurement,,,,,,,,make lane-proof on the RTL: PAS
 release-1.0-rebuild,2026-12-21,c0a95b3,views,,,,,,,,v1.0 rebuilt from its tag in a clone of its own (make gds and make views): synthesized placed and final netlists and final DEF byte-equal to release-1.1; GDS equal by strmcmp; views equal but for SPEF date lines and the run name (record Release 1.1)
 release-1.1-cut,2026-12-21,609661f,stopped,,,,,,,,fresh clone; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS 30 passed and every measurement incl. lane-proof before its machine stopped; views read-back and equivalence proof never ended; no result used
 release-1.1,2026-12-21,609661f,signed off,0.558,0.000,0.098,,0,799376,38698,tag v1.1; fresh clone beside the locked limits and empty build; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS 30 passed (lock and record); every own check incl. antenna-strict crosstalk reset-xinject grid-em lane-proof; 425 views agree; EQUIVALENT; synthesized placed and final netlists and DEF byte-equal to v1.0 rebuilt from its tag; no ECO; 49 minutes
+power-breakdown-1.1,2026-12-21,902ef04,measurement,,,,,,799376,38698,"make power-breakdown on the layout of route-closure: 37.284 mW in standard cells and clock network, 57.887 mW in all; flop clock pins 13.279 mW, clock tree 7.931 mW; transposing arrays and row histories clocked in 87% of cycles; memory accesses at the data flow's least (record Where the power goes on release 1.1)"
+power-transpose,2026-12-21,91f24fe,routed,,,,301,0,809863,39180,"working tree of 91f24fe with the transposing array written in place, a gate per element; 34.646 mW (37.284 before); idle 5.2%, quarter 36.1%; die grew to 2412.96 x 1213.38 by the area-driven outline; sign-off not run (record Power recovery)"
+power-outline,2026-12-21,91f24fe,stopped,,,,,,,,"working tree with the row history, shared memory ties and hold margin 0.04 ns; stopped in global placement once the die was seen to grow; the outline was then fixed to release 1.1's"
+power-history,2026-12-21,91f24fe,routed,0.530,0.000,0.079,246,0,805864,38493,"working tree with the outline of release 1.1, kept rows per line, memory ties shared eight to a cell, hold margin 0.04 ns; 33.689 mW; idle 6.5% (201 delay buffers ahead of gates), quarter 37.5%; sign-off --only slack,electrical passed"
+power-leaf-split,2026-12-21,edac9bf,stopped,,,,,,,,"working tree with the two-drive buffer named as the builder's leaf cell: 1692 leaves and 2155 clock buffers, then 1806 and 2328 with a slew aim of 0.14 ns; stopped at the clock tree stage; the first try stopped on a script error"
+power-leaves,2026-12-21,edac9bf,routed,0.608,0.000,0.050,255,0,803500,38399,"working tree with the builder's leaves taken down while their slew stays within 0.12 ns (344 smaller) and branch delays behind the gates; 32.872 mW; idle 5.2%, quarter 36.7%; area 4124 um2 over release 1.1; sign-off --only slack,electrical passed"
+power-hold,2026-12-21,3d4a839,sign-off,0.484,0.000,0.028,227,0,797385,38295,"leaf slew aim 0.14 ns (664 smaller) and hold margin 0.02 ns; 32.370 mW, idle 5.0%, quarter 36.4%; make signoff with --record: SIGNOFF FAIL 27 passed, failed clocks (one register clock pin 152.88 ps at typical, limit 150; its leaf drives a register 178 um away) and antenna (a memory address net 201.89 against 200 on Metal3); power 39.88 mW; stopped before the measurements"
+power-leaf-late,2026-12-21,3d4a839,routed,,,,227,0,,,"working tree: leaves over 0.14 ns on extracted wires made larger in the ECO after its hold repair (116) and an antenna margin of 5% on the ECO's routes; the flow read -0.02 ns of hold at the fast corner; not signed off"
+power-final,2026-12-21,963572f,sign-off,0.444,0.000,0.073,227,0,798276,38318,"the ECO makes the slow leaves larger before its repair; the layout of release 1.2; 32.422 mW, 53.026 mW in all; idle 5.0%, quarter 36.4%; make signoff with --record: SIGNOFF PASS 29 passed, power 39.93 mW; then make crosstalk failed: clknet_3_0__f__00406_ (1727 um) 0.245 of the supply at the fast corner at a far leaf input, limit 0.2; stopped before the views; make crosstalk stays failed (signoff/pending)"
+power-repeaters,2026-12-21,963572f,routed,,,,227,0,800235,,"working tree: a repeater ahead of the far loads of the six clock nets over 1500 um; the ECO then added 333 hold buffers, and the area was 859 um2 over release 1.1; not checked further"
+power-spacing3,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: the six clock nets over 1500 um routed again in the ECO at three times the spacing (0.63 um, the tree's own rule) and 5% antenna margin in the ECO; crosstalk 0.235 of the supply on clknet_3_0__f__00406_; sign-off antenna failed on net38031 (201.85); not taken"
+power-spacing-wide,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: the six long clock nets at twice the width and five times the spacing, 20% antenna margin in the ECO (jumpers on 66 nets); sign-off slack failed: hold -0.018 ns at the fast corner on 5 ends, where the flow read +0.05 ns; not taken"
+power-spacing5,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: the six long clock nets at five times the spacing, 20% antenna margin; crosstalk passed (worst 0.175 on a reset net), sign-off antenna passed, but sign-off slack failed: hold -0.026 ns at the fast corner from scan_in[0] (the flow read +0.080 ns against its own port reference) and two ends into the raster's write data at -0.004 and -0.002 ns; not taken"

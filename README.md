@@ -13,26 +13,34 @@ center-stack display pipelines on a 128-bit AXI4-Stream output, up to
 
 ## Status
 
-Release 1.1 is commit 609661f, tagged `v1.1`. It keeps the signed-off layout
-of release 1.0 (commit c0a95b3, tag `v1.0`, layout run `route-closure`) and
-settles the risks that release 1.0's hand-off left open, each by a check on
-that layout: crosstalk on the reset and clock trees, the clear-pin paths that
-miss setup during reset, the kit's stricter antenna deck, the grid's current
-density, and the clock arrivals at the fast corner. Every check passed, so
-there is no ECO, and the RTL, constraints and layout scripts are those of
-release 1.0 (run record Release 1.1, design review rows DR-17 and DR-18).
+Release 1.2, tagged `v1.2`, spends less
+power than release 1.1 on the same outline and pins, so it drops into the
+SoC floorplan in place of release 1.1. At full load the standard cells with
+the clock network take 32.422 mW against 37.284 mW, and the whole block
+53.026 mW against 57.887 mW (views' power table, typical corner). The causes
+were found by a breakdown of release 1.1's power by class of cell and by unit
+(run record Where the power goes on release 1.1) and fixed where they arose
+(run record Power recovery): the lanes' transposing arrays and row histories
+are now written in place behind a clock gate per element or row, the clock
+tree's leaves are sized to their load, the flow's hold margin follows its
+correlation with sign-off, and the memories' tie cells are shared. The layout
+is that of run `power-final`.
 
-From a fresh clone of the release commit, beside the locked limits, with an
-empty build folder, `make signoff` with `--release` (run `release-1.1`)
-rebuilt the layout of release 1.0 byte for byte, as built again from its tag,
-and ended in `SIGNOFF PASS pierrot_fbd: 30 passed` with the lock
-and record checks on 2026-12-21. Every own measurement passed on the same
-layout, the stricter antenna deck found no marker, the final netlist was
-proved equal to the RTL, and the hand-off views were read back by
-`make views-check` (425 items agree). The views are equal in content to
-those of release 1.0. SoC integration has not yet accepted them.
+The whole sign-off run on run `power-final` (`make signoff` with
+`--record` on commit 963572f) ended in `SIGNOFF PASS pierrot_fbd: 29
+passed`, with sign-off's power figure at 39.93 mW against release 1.1's
+44.04 mW. Its measurements then failed on one item, which stands in
+`signoff/pending`: a long net of the clock tree moves by 0.245 of the supply
+at the fast corner under crosstalk, against the specification's 0.2. Four
+attempts to mend it in the ECO missed either the area target or sign-off's
+hold (run record Power recovery). The release run from a fresh clone is
+recorded in the release notes.
 
-The reset reaches every clear pin through a planned tree, at most six
+Release 1.1 (commit 609661f, tag `v1.1`) and release 1.0 (commit c0a95b3, tag
+`v1.0`) keep the layout of run `route-closure`; each still builds from its
+commit.
+
+The reset reaches every clear pin through a planned tree, at most five
 buffers deep, and the flow times and repairs at sign-off's RC corners
 (design review rows DR-15 and DR-16). The clock gates sit at their
 registers, the gated branches are balanced, and the memories have clock
@@ -40,74 +48,84 @@ trunks of their own.
 
 What is open or was not checked:
 
-- The kit's extra DRC rules are not part of the sign-off run. Run on the
-  final GDS by `make drc-extra`, they found no marker (run record The kit's
-  extra DRC rules). The density rules were not run, because the block carries
-  no metal fill; the SoC fills over it, within the layers and keep-outs of the
-  integration notes.
+- `make crosstalk` fails on one clock net, 0.245 of the supply against 0.2
+  (`signoff/pending`); the reset and the other simulated clock nets pass.
+- SoC integration has not yet accepted the views.
+- The kit's extra DRC rules are not part of the sign-off run. On release
+  1.1's GDS, `make drc-extra` found no marker (run record The kit's extra DRC
+  rules); it was not run on release 1.2's. The density rules were not run,
+  because the block carries no metal fill; the SoC fills over it, within the
+  layers and keep-outs of the integration notes.
 - Two mutants survive sign-off's testbench, each explained in the
-  verification description. Two more are caught only by the clock gate probe,
-  which reaches inside the block and so runs outside sign-off
-  (`make bench-probe`); sign-off still counts them as survivors.
-- Eight groups of clear-pin paths miss setup at the slow corner by up to
-  1.7 ns. The clear reaches every register that it clears before the capture
-  edge at both corners, and X set into the lanes' data registers at that edge
-  stays out of the ports, the memories and the other registers but the lanes'
-  `coefficient_nonzero` flags, which are read only behind their valid bit
-  (`make reset-timing`, `make reset-xinject`). For the lanes this is also
-  proved on the RTL by induction for a reset of one cycle at any point of the
-  traffic (`make lane-proof`), with the tile buffer's claim schedule as the
-  lanes' input; a longer reset is argued, not proved, and the other units
+  verification description. Three more are caught only by the clock gate
+  probe, which reaches inside the block and so runs outside sign-off
+  (`make bench-probe`); sign-off counts them as survivors. The third is new
+  in release 1.2, whose changed RTL changed the draw of mutants; the
+  testbench is locked and was not changed.
+- Groups of clear-pin paths miss setup at the slow corner. The clear reaches
+  every register that it clears before the capture edge at both corners, and
+  X set into the lanes' data registers at that edge stays out of the ports,
+  the memories and the other registers but the lanes' `coefficient_nonzero`
+  flags, which are read only behind their valid bit (`make reset-timing`,
+  `make reset-xinject`). For the lanes this is also proved on the RTL by
+  induction for a reset of one cycle at any point of the traffic (`make
+  lane-proof`); a longer reset is argued, not proved, and the other units
   rest on the simulation of one reset in mid-frame.
 - Crosstalk is checked by simulation on twelve nets of the reset and clock
-  trees (worst 0.166 of the supply, limit 0.2); the other nets rest on the
-  check's screening estimate, and sign-off has no noise check.
+  trees; the other nets rest on the check's screening estimate, and sign-off
+  has no noise check.
 - The grid's current density is checked at DC against the kit's limits for
-  105 C (worst 12.7%); no derating to 125 C, no AC or peak limits, no
-  dynamic drop.
-- The flow's own extraction reads long nets faster than sign-off's: the
-  worst setup agrees within 52 ps, recovery on the reset tree within 0.31 ns
-  (run record Timing at sign-off's RC corners).
-- The register clock spread meets its 0.25 ns target with 7 ps to spare.
-  The clock tree stage balances on nominal wire estimates at both corners,
-  not on sign-off's RC corners (run record Timing at sign-off's RC corners).
-- Global routing reports 273 tracks over the reduced via capacity, all with
-  free tracks; detailed routing is clean.
+  105 C; no derating to 125 C, no AC or peak limits, no dynamic drop.
+- The flow's own extraction reads long nets faster than sign-off's (run
+  record Timing at sign-off's RC corners). The flow keeps a hold margin of
+  0.02 ns, set from four layouts on which its worst hold lay at most 9 ps
+  above sign-off's.
+- The clock tree stage sizes the leaves on the global route's estimate, which
+  missed one long leaf; the ECO sizes them again on extracted wires (run
+  record Power recovery).
+- Bits 31:0 of each lane's write port now leave a select, not a flop (design
+  review row DR-20).
+- Capture mode is not timed, and there are no test patterns.
 
 ## Targets and results
 
-Figures from the whole sign-off run of `route-closure` and the measurements
-made with it (run record Sign-off of the closure layout), repeated by the
-release run of release 1.1 on the same layout (run `release-1.1` on commit
-609661f, run record Release 1.1).
+Figures of run `power-final`: the whole sign-off run and the measurements
+made with it by `make signoff` on commit 963572f; the views, their read-back,
+the clock report and the equivalence proof come from the release run.
+Release 1.1's figures are in the release notes.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.558 ns | sign-off, `slack` |
-| hold | slow and fast corners | hold slack +0.098 ns (fast corner) | sign-off, `slack` |
-| scan shift mode | 40 ns | setup +25.69 ns, hold +0.098 ns | sign-off, `slack` |
+| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.444 ns | sign-off, `slack` |
+| hold | slow and fast corners | hold slack +0.073 ns (fast corner) | sign-off, `slack` |
+| scan shift mode | 40 ns | setup +26.19 ns, hold +0.073 ns | sign-off, `slack` |
 | uncertainty | setup 0.26 ns, hold 0.05 ns | as stated in both SDC files | sign-off, `sdc` |
-| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port register skew 0.177 ns | sign-off, `sdc`, `clocks` |
-| reset at the ports | the output budgets | +1.80 ns slow, +0.68 ns fast (hold) | `make reset-timing` |
-| reset tree | at most 10 buffers to a clear pin | 6 | `make check-floorplan` |
-| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | 0.243 ns, 0.170 ns, 0.47 to 0.52 ns (fast corner 0.135 ns, 0.092 ns, 0.18 to 0.21 ns) | `make clock-report` |
-| clear before the capture edge | every register that the reset clears | at least 5.631 ns slow, 7.196 ns fast | `make reset-timing` |
-| X in the lanes' data registers at reset | no X at a port, a memory or another register | none but the `coefficient_nonzero` flags, frame exact | `make reset-xinject` |
+| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port register skew 0.237 ns | sign-off, `sdc`, `clocks` |
+| clock slew at registers | at most 150 ps at typical | 107.6 ps | sign-off, `clocks` |
+| reset at the ports | the output budgets | +2.03 ns slow, +0.54 ns fast (hold) | `make reset-timing` |
+| reset tree | at most 10 buffers to a clear pin | 5 | `make check-floorplan` |
+| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | see the release run | `make clock-report` |
+| clear before the capture edge | every register that the reset clears | at least 5.819 ns slow, 7.345 ns fast | `make reset-timing` |
+| X in the lanes' data registers at reset | no X at a port, a memory or another register | none but the listed flags, frame exact | `make reset-xinject` |
 | lanes' data registers after a reset at any cycle | write ports of two lanes with free data registers agree | proved on the RTL by induction, for a reset one cycle long | `make lane-proof` |
-| crosstalk on the reset and clock trees | below 0.2 of the supply | 0.166 (clock), 0.143 (reset) | `make crosstalk` |
-| grid current density | within the technology LEF's DC limits | 12.7% of the limit (Metal1 rail) | `make grid-em` |
+| crosstalk on the reset and clock trees | below 0.2 of the supply | 0.245 on one clock net (failed, pending), reset nets below 0.2 | `make crosstalk` |
+| grid current density | within the technology LEF's DC limits | 18.4% of the limit (Metal1 rail) | `make grid-em` |
 | antennas, kit's stricter deck | no marker | 0 markers, 31 rules | `make antenna-strict` |
 | throughput | at least 12,000 samples per 1,000 cycles | 12,521 | testbench `test=workload` |
-| outline | fixed at RTL freeze, at most 2,910,000 um2 | 2,909,427 um2 | sign-off, `goals` |
-| starting utilization | 54% | 53.97% at the floorplan, 55.7% routed | floorplan log, sign-off `placement` |
-| static IR drop | at most 3% per rail | VDD 0.070%, VSS 0.064% at the SoC's feed points | sign-off `ir` |
-| idle power | at most 15% of full load | 5.1% | `make measure` |
-| quarter-rate power | at most 40% of full load | 36.2% | `make measure` |
-| gated flops | at least 90% | 99.1% (7,835 of 7,908 flops) | `make measure` |
+| outline and pins | those of release 1.1, 2,405.28 x 1,209.60 um | equal, 380 pins | `make views-check` against the pin reference |
+| starting utilization | 54% | 54.44% at the floorplan by its estimate, 54.22% placed, 55.6% routed | floorplan log, `make check-floorplan`, sign-off `placement` |
+| static IR drop | at most 3% per rail | VDD 0.087%, VSS 0.081% at the SoC's feed points | sign-off `ir` |
+| full-load power, standard cells and clock network | at most 33.5 mW (release 1.1: 37.284 mW) | 32.422 mW | `make power-breakdown`, views' power table |
+| full-load power, whole block | at most release 1.1's 57.887 mW | 53.026 mW | views' power table |
+| sign-off's power figure | below release 1.1's 44.04 mW | 39.93 mW | sign-off, `goals` |
+| standard-cell area | at most release 1.1's 799,376 um2 | 798,276 um2 (1,388 hold buffers) | sign-off `placement` |
+| idle power | at most 15% of full load | 5.0% | `make measure` |
+| quarter-rate power | at most 40% of full load | 36.4% | `make measure` |
+| gated flops | at least 90% | 99.1% | `make measure` |
 | DRC, LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
-| mutants | 85% of all, 70% of control | 90% and 95% | sign-off `mutants` |
-| size | about 32,000 cells planned | 26,815 logic cells, 28,607 after synthesis, 38,698 placed | sign-off `size`, `placement` |
+| mutants | 85% of all, 70% of control | 86.7% and 95% | sign-off `mutants` |
+| size | about 32,000 cells planned | 28,003 logic cells, 29,757 after synthesis, 38,318 placed | sign-off `size`, `placement` |
 
 ## Documents
 
@@ -124,8 +142,8 @@ release run of release 1.1 on the same layout (run `release-1.1` on commit
   coverage and mutants.
 - [Run records](runs/): one table of the layout runs and a record of each run
   that decided something.
-- [Release notes](doc/release_notes.rst): what release 1.0 contains and what
-  remains open.
+- [Release notes](doc/release_notes.rst): what each release contains and
+  changes, and what remains open.
 - [Tools](tools/README.rst): the tools, their versions and which one runs
   each step.
 
@@ -143,8 +161,8 @@ PASS counts as signed off.
 | `make place` | synthesis and layout through placement and scan stitching |
 | `make gds` | the routed block, its extracted parasitics, its GDS and picture |
 | `make views` | hand-off views: GDS, LEF, Liberty models, netlist, SPEF at both corners, an SDC per mode and the power table |
-| `make views-check` | reads the views back as integration would and compares them with the layout and sign-off |
-| `make measure` | the project's own measurements: power ratios, gated-flop share, scan shift, unknowns after reset, IR feed points, the reset at the ports and through the clear pins, X injection at reset, the formal proof of the lanes' data registers, crosstalk on the reset and clock trees, the grid's current density |
+| `make views-check` | reads the views back as integration would and compares them with the layout, sign-off, and the pins and size of release 1.1 |
+| `make measure` | the project's own measurements: power ratios, the power breakdown by class, unit and memory access, gated-flop share, scan shift, unknowns after reset, IR feed points, the reset at the ports and through the clear pins, X injection at reset, the formal proof of the lanes' data registers, crosstalk on the reset and clock trees, the grid's current density |
 | `make antenna-strict` | the kit's antenna deck made stricter, on the final GDS (about 15 minutes on four threads; also run by `make signoff`) |
 | `make drc-extra` | sign-off's DRC check with the kit's extra rules, on the final GDS (about an hour) |
 | `make clock-report` | clock arrivals by group and the memories' lead on the routed block, at the slow and the fast corner |
