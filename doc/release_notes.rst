@@ -22,6 +22,17 @@ supply at the fast corner under crosstalk, against the specification's 0.2.
 Four attempts to mend it missed the area target or sign-off's hold (run
 record Power recovery).
 
+Release 1.2 is commit c73f39e. Its release run, ``make signoff`` with
+``--release`` from a fresh clone beside the locked limits with an empty
+build folder, rebuilt the layout of power-final and ended in ``SIGNOFF PASS
+pierrot_fbd: 30 passed`` with the lock and record checks. Every own
+measurement passed but ``make crosstalk``, the stricter antenna deck found no
+marker, the views were read back (806 items agree), and the final netlist was
+proved equal to the RTL (run record Release 1.2). The register clock
+spread is 0.348 ns at the slow corner, over the project's target of 0.25 ns
+that release 1.1 met, because the leaves sized to their load spread the
+arrivals; sign-off's ``clocks`` check passes.
+
 Changes from release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

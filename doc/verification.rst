@@ -177,7 +177,7 @@ Coverage and mutants
 The testbench covers every RTL line and branch (100% of each, sign-off
 coverage check). The sign-off mutant check catches 26 of 30 mutants over all
 modules and 19 of 20 in control logic, above its bars of 85% and 70%, in the
-whole sign-off run on commit 3d4a839 of release 1.2 (run ``power-final``).
+whole sign-off run on commit 963572f of release 1.2 (run ``power-final``).
 Release 1.1 caught 27 of 30 (commit e3e64b7, run record Testbench survivors
 and random start). The RTL of release 1.2 changed the lanes, so the draw of
 mutants changed, and one more survives, the fifth in the table below. The

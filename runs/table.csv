@@ -58,3 +58,4 @@ power-repeaters,2026-12-21,963572f,routed,,,,227,0,800235,,"working tree: a repe
 power-spacing3,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: the six clock nets over 1500 um routed again in the ECO at three times the spacing (0.63 um, the tree's own rule) and 5% antenna margin in the ECO; crosstalk 0.235 of the supply on clknet_3_0__f__00406_; sign-off antenna failed on net38031 (201.85); not taken"
 power-spacing-wide,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: the six long clock nets at twice the width and five times the spacing, 20% antenna margin in the ECO (jumpers on 66 nets); sign-off slack failed: hold -0.018 ns at the fast corner on 5 ends, where the flow read +0.05 ns; not taken"
 power-spacing5,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: the six long clock nets at five times the spacing, 20% antenna margin; crosstalk passed (worst 0.175 on a reset net), sign-off antenna passed, but sign-off slack failed: hold -0.026 ns at the fast corner from scan_in[0] (the flow read +0.080 ns against its own port reference) and two ends into the raster's write data at -0.004 and -0.002 ns; not taken"
+release-1.2,2026-12-21,c73f39e,signed off,0.444,0.000,0.073,227,0,798276,38318,"tag v1.2; fresh clone beside the locked limits and empty build; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS 30 passed (lock and record); same layout as power-final; every own check but crosstalk (0.245, signoff/pending); 806 views agree; EQUIVALENT; register clock spread 0.348 ns (target 0.25 missed); make exit 2; 66 minutes"

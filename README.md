@@ -13,7 +13,7 @@ center-stack display pipelines on a 128-bit AXI4-Stream output, up to
 
 ## Status
 
-Release 1.2, tagged `v1.2`, spends less
+Release 1.2 is commit c73f39e, tagged `v1.2`. It spends less
 power than release 1.1 on the same outline and pins, so it drops into the
 SoC floorplan in place of release 1.1. At full load the standard cells with
 the clock network take 32.422 mW against 37.284 mW, and the whole block
@@ -33,12 +33,21 @@ passed`, with sign-off's power figure at 39.93 mW against release 1.1's
 `signoff/pending`: a long net of the clock tree moves by 0.245 of the supply
 at the fast corner under crosstalk, against the specification's 0.2. Four
 attempts to mend it in the ECO missed either the area target or sign-off's
-hold (run record Power recovery). The release run from a fresh clone is
-recorded in the release notes.
+hold (run record Power recovery).
+
+From a fresh clone of the release commit, beside the locked limits, with an
+empty build folder, `make signoff` with `--release` (run `release-1.2`)
+rebuilt the layout of power-final and ended in `SIGNOFF PASS pierrot_fbd: 30
+passed` with the lock and record checks on 2026-12-21. Every own measurement
+passed but `make crosstalk`, the stricter antenna deck found no marker, the
+lane proof passed (81 assertions), the final netlist was proved equal to the RTL
+(EQUIVALENT), and the hand-off views were read back by `make views-check`
+(806 items agree), which also holds their size and pins to release 1.1's. SoC
+integration has not yet accepted them (run record Release 1.2).
 
 Release 1.1 (commit 609661f, tag `v1.1`) and release 1.0 (commit c0a95b3, tag
-`v1.0`) keep the layout of run `route-closure`; each still builds from its
-commit.
+`v1.0`) keep the layout of run `route-closure`. Release 1.0 was rebuilt byte
+for byte from its tag for release 1.1; neither was rebuilt for release 1.2.
 
 The reset reaches every clear pin through a planned tree, at most five
 buffers deep, and the flow times and repairs at sign-off's RC corners
@@ -50,6 +59,10 @@ What is open or was not checked:
 
 - `make crosstalk` fails on one clock net, 0.245 of the supply against 0.2
   (`signoff/pending`); the reset and the other simulated clock nets pass.
+- The register clock spread is 0.348 ns at the slow corner against the
+  project's 0.25 ns target (0.243 ns on release 1.1): the leaves sized to
+  their load spread the arrivals. Sign-off's `clocks` check, which holds the
+  port registers, passes (0.096 ns by the clock report).
 - SoC integration has not yet accepted the views.
 - The kit's extra DRC rules are not part of the sign-off run. On release
   1.1's GDS, `make drc-extra` found no marker (run record The kit's extra DRC
@@ -76,8 +89,9 @@ What is open or was not checked:
   has no noise check.
 - The grid's current density is checked at DC against the kit's limits for
   105 C; no derating to 125 C, no AC or peak limits, no dynamic drop.
-- The flow's own extraction reads long nets faster than sign-off's (run
-  record Timing at sign-off's RC corners). The flow keeps a hold margin of
+- The flow's own extraction reads long nets faster than sign-off's, and its
+  port reference clock pin can differ from sign-off's by about 0.1 ns (run
+  records Timing at sign-off's RC corners and Power recovery). The flow keeps a hold margin of
   0.02 ns, set from four layouts on which its worst hold lay at most 9 ps
   above sign-off's.
 - The clock tree stage sizes the leaves on the global route's estimate, which
@@ -90,8 +104,9 @@ What is open or was not checked:
 ## Targets and results
 
 Figures of run `power-final`: the whole sign-off run and the measurements
-made with it by `make signoff` on commit 963572f; the views, their read-back,
-the clock report and the equivalence proof come from the release run.
+made with it by `make signoff` on commit 963572f, repeated with the same
+figures by the release run `release-1.2` on commit c73f39e, which also gave
+the views, their read-back, the clock report and the equivalence proof.
 Release 1.1's figures are in the release notes.
 
 | target | limit | measured | source |
@@ -104,7 +119,7 @@ Release 1.1's figures are in the release notes.
 | clock slew at registers | at most 150 ps at typical | 107.6 ps | sign-off, `clocks` |
 | reset at the ports | the output budgets | +2.03 ns slow, +0.54 ns fast (hold) | `make reset-timing` |
 | reset tree | at most 10 buffers to a clear pin | 5 | `make check-floorplan` |
-| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | see the release run | `make clock-report` |
+| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | registers 0.348 ns (target missed), port registers 0.096 ns, memories 0.50 ahead (fast corner 0.154 ns, 0.057 ns, 0.16 to 0.17 ns) | `make clock-report` |
 | clear before the capture edge | every register that the reset clears | at least 5.819 ns slow, 7.345 ns fast | `make reset-timing` |
 | X in the lanes' data registers at reset | no X at a port, a memory or another register | none but the listed flags, frame exact | `make reset-xinject` |
 | lanes' data registers after a reset at any cycle | write ports of two lanes with free data registers agree | proved on the RTL by induction, for a reset one cycle long | `make lane-proof` |
