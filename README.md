@@ -60,8 +60,8 @@ What is open or was not checked:
 - `make crosstalk` fails on one clock net, 0.245 of the supply against 0.2
   (`signoff/pending`); the reset and the other simulated clock nets pass.
 - The register clock spread is 0.348 ns at the slow corner against the
-  project's 0.25 ns target (0.243 ns on release 1.1): the leaves sized to
-  their load spread the arrivals. Sign-off's `clocks` check, which holds the
+  project's 0.25 ns target (0.243 ns on release 1.1, `signoff/pending`): the
+  leaves sized to their load spread the arrivals. Sign-off's `clocks` check, which holds the
   port registers, passes (0.096 ns by the clock report).
 - SoC integration has not yet accepted the views.
 - The kit's extra DRC rules are not part of the sign-off run. On release
