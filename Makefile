@@ -73,7 +73,7 @@ $(KEYS)/9_global_route.key: $(FLOW_DIR)/8_tree_repair.odb flow/global_route.tcl 
 $(KEYS)/10_antennas.key: $(FLOW_DIR)/9_global_route.odb flow/antennas.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/11_fill.key: $(FLOW_DIR)/10_antennas.odb flow/fill.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/12_detailed_route.key: $(FLOW_DIR)/11_fill.odb flow/detailed_route.tcl $(ROUTE_COMMON) $(SDC_MODES)
-$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl flow/clock_rehook.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/14_final.key: $(FLOW_DIR)/13_eco.odb flow/final.tcl $(ROUTE_COMMON) $(SDC_MODES)
 
 $(FLOW_DIR)/%.odb: $(KEYS)/%.key
@@ -124,6 +124,16 @@ $(FINAL).png: $(KEYS)/final_picture.key
 
 gds: $(FINAL).gds $(FINAL).png
 
+# the clock network's routes on the final layout, every other net hidden
+$(KEYS)/clock_picture.key: $(FINAL).def flow/clock_picture.tcl flow/settings.tcl
+
+$(FINAL)_clock.png: $(KEYS)/clock_picture.key
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ $(PICTURE) flow/clock_picture.tcl > $(FLOW_DIR)/clock_picture.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/clock_picture.log; exit 1; }
+
+.PHONY: clock-picture
+clock-picture: $(FINAL)_clock.png
+
 # clock insertion delay and skew by group, on the final layout, at the slow corner with maximum RC and the
 # fast corner with minimum RC, each in a session of its own
 clock-report: $(FINAL).odb
@@ -136,7 +146,7 @@ SIGNOFF_FLAGS ?=
 # The whole run takes about 30 minutes, with the stricter antenna deck beside it on four more threads. The own
 # measurements, views with their read-back, clock report and the final netlist's equivalence proof follow it,
 # and a failure of any of them fails the target once all have run.
-signoff: $(FINAL).gds $(FINAL).png
+signoff: $(FINAL).gds $(FINAL).png $(FINAL)_clock.png
 	@status=0; \
 	$(MAKE) --no-print-directory antenna-strict > $(BUILD)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff.log 2>&1 || status=1; \

@@ -40,18 +40,184 @@ proc leaf_slew {leaf} {
     return $worst
 }
 
-# A leaf whose clock pins come out slower than the aim on extracted wires goes up one size at a time.
-proc enlarge_slow_leaves {} {
-    global clock_leaf_slew
-    set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-    set enlarged {}
-    foreach leaf [register_leaves] {
-        while {[leaf_slew $leaf] > $clock_leaf_slew && [dict exists $larger [[$leaf getMaster] getName]]} {
-            $leaf swapMaster [[ord::get_db] findMaster [dict get $larger [[$leaf getMaster] getName]]]
-            dict set enlarged [$leaf getName] 1
+# the clock gate, or the clock port, whose branch a clock cell hangs in
+proc clock_branch {inst} {
+    while {[set driver [driver_of [[$inst findITerm A] getNet]]] ne ""} {
+        if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+            return [$driver getName]
+        }
+        set inst $driver
+    }
+    return clk
+}
+
+proc leaf_arrivals {leaf} {
+    set arrivals {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend arrivals [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
         }
     }
-    return [dict size $enlarged]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# leaf sizing
+# Every leaf steps one size at a time, and a step is kept only while its registers stay inside the window
+# that its branch had before, widened to the branch spread: a smaller leaf no later than the window's end,
+# as long as the slew at its clock pins stays within the aim, and a larger one, for a slew over the aim,
+# no earlier than its start. The branch balance then moves whole branches. update holds the two scripts
+# that open and close a change of the wires and bring their parasitics up to date.
+proc size_leaves {direction aim update} {
+    global clock_leaf_sizes clock_branch_spread
+    lassign $update open close
+    set leaves [register_leaves]
+    set bounds {}
+    set branch_of {}
+    foreach leaf $leaves {
+        lassign [leaf_arrivals $leaf] early late
+        set branch [clock_branch $leaf]
+        dict set branch_of $leaf $branch
+        if {[dict exists $bounds $branch]} {
+            lassign [dict get $bounds $branch] branch_early branch_late
+            set early [expr {min($early, $branch_early)}]
+            set late [expr {max($late, $branch_late)}]
+        }
+        dict set bounds $branch [list $early $late]
+    }
+    dict for {branch window} $bounds {
+        lassign $window early late
+        dict set bounds $branch [list [expr {min($early, $late - $clock_branch_spread)}] \
+            [expr {max($late, $early + $clock_branch_spread)}]]
+    }
+    if {$direction eq "larger"} {
+        set step 1
+        set leaves [lmap leaf $leaves { expr {[leaf_slew $leaf] > $aim ? $leaf : [continue]} }]
+    } else {
+        # A leaf on a long net keeps the drive that the net was given.
+        set step -1
+        set leaves [lmap leaf $leaves { expr {[[[$leaf findITerm X] getNet] getNonDefaultRule] eq "NULL" ? $leaf : [continue]} }]
+    }
+
+    set resized {}
+    set held {}
+    while {[llength $leaves]} {
+        uplevel #0 $open
+        set tried {}
+        foreach leaf $leaves {
+            set master [[$leaf getMaster] getName]
+            set index [expr {[lsearch -exact $clock_leaf_sizes $master] + $step}]
+            if {$index < 0 || $index >= [llength $clock_leaf_sizes]} {
+                if {$direction eq "larger"} {
+                    dict set held [$leaf getName] 1
+                }
+                continue
+            }
+            $leaf swapMaster [[ord::get_db] findMaster [lindex $clock_leaf_sizes $index]]
+            lappend tried [list $leaf $master]
+        }
+        uplevel #0 $close
+        set leaves {}
+        uplevel #0 $open
+        foreach entry $tried {
+            lassign $entry leaf master
+            lassign [dict get $bounds [dict get $branch_of $leaf]] branch_early branch_late
+            lassign [leaf_arrivals $leaf] early late
+            set slew [leaf_slew $leaf]
+            if {$direction eq "larger"} {
+                set keep [expr {$early >= $branch_early}]
+                set again [expr {$slew > $aim}]
+            } else {
+                set keep [expr {$slew <= $aim && $late <= $branch_late}]
+                set again 1
+            }
+            if {!$keep} {
+                $leaf swapMaster [[ord::get_db] findMaster $master]
+                if {$direction eq "larger"} {
+                    dict set held [$leaf getName] 1
+                }
+                continue
+            }
+            dict set resized [$leaf getName] [[$leaf getMaster] getName]
+            if {$again} {
+                lappend leaves $leaf
+            } elseif {$direction eq "larger"} {
+                dict unset held [$leaf getName]
+            }
+        }
+        uplevel #0 $close
+    }
+    list $resized [dict keys $held]
+}
+
+# clock nets above the leaves: each net of the clock network that drives a clock buffer or gate
+proc clock_nets_above_leaves {} {
+    set block [ord::get_db_block]
+    set found {}
+    set queue [list [[$block findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set above 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set output [$inst findITerm X]
+            } elseif {$master eq "sg13g2_slgcp_1"} {
+                set output [$inst findITerm GCLK]
+            } else {
+                continue
+            }
+            set above 1
+            if {[$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+        if {$above} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# every net of the clock network, the leaves' nets among them
+proc clock_network_nets {} {
+    set found {}
+    set queue [list [[[ord::get_db_block] findBTerm clk] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set output [$inst findITerm X]
+            } elseif {$master eq "sg13g2_slgcp_1"} {
+                set output [$inst findITerm GCLK]
+            } else {
+                continue
+            }
+            if {[$output getNet] ne "NULL"} {
+                lappend queue [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# cells of the clock network: its buffers, leaves among them, and its gates
+proc clock_cells {} {
+    set cells {}
+    foreach net [clock_nets_above_leaves] {
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+                dict set cells [$iterm getInst] 1
+            }
+        }
+    }
+    dict keys $cells
 }
 
 proc output_arrival {inst} {

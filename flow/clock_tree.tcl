@@ -57,51 +57,90 @@ puts "clock tree: [llength $clock_gates] clock gates placed at their loads"
 
 # The kit's fanout limit of 8 binds the tree too, so the leaf clusters stay at 8 sinks. The skew bound
 # keeps the builder from spending skew on timing.
+# The nets above the leaves take the project's spacing rule below in place of the builder's, which
+# covered half the levels.
 set_cts_config -sink_clustering_size 8
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew -no_inverters
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew -no_inverters -apply_ndr none
 foreach gate $clock_gates {
     $gate setPlacementStatus PLACED
 }
+
+# spacing rule of the nets above the leaves, given again to the nets that later steps add
+create_ndr -name clock_spacing -spacing $clock_spacing
+set clock_rule [$block findNonDefaultRule clock_spacing]
+proc rule_clock_nets {} {
+    global clock_rule
+    set ruled 0
+    foreach net [clock_nets_above_leaves] {
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            $net setNonDefaultRule $clock_rule
+            incr ruled
+        }
+    }
+    return $ruled
+}
+puts "clock tree: [rule_clock_nets] nets above the leaves take the spacing rule"
 
 # Clock wires that go round a macro are far longer than their estimates, which put the tile buffer's
 # branches 0.2 ns late on the routed block. The balance and the taps therefore read the tree from a
 # global route, which follows every change.
 route_globally
+
+# long clock nets
+# The builder hung far sinks on nets of up to 1.9 mm, and on those the crosstalk screening estimate passed
+# the limit. A net of the tree whose pins span more than the reach, a leaf's net too, takes the spacing
+# rule and a sixteen-drive driver, which halve its coupling and the resistance that holds it. Repeaters
+# halfway to the far pins instead put the branches they delayed 1.5 ns behind the rest (run clock-split).
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+proc span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+set long_nets 0
+set strengthened 0
+global_route -start_incremental
+foreach net [clock_network_nets] {
+    if {[llength [$net getITerms]] < 2 || [span $net] <= $clock_net_reach * $dbu} continue
+    incr long_nets
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        $net setNonDefaultRule $clock_rule
+    }
+    set driver [driver_of $net]
+    if {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] \
+            && [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr strengthened
+    }
+}
+detailed_placement
+global_route -end_incremental
+puts "clock tree: $long_nets clock nets span more than $clock_net_reach um, $strengthened of their drivers made sixteen-drive"
 estimate_parasitics -global_routing
 
 # leaf buffers
 # The builder sizes the leaves for a slew aim of its own and gave most leaves of eight clock pins a
-# buffer of four or eight drives. A leaf drives some 25 fF, so each goes down one size at a time while the
-# slew at every one of its clock pins stays within the aim. A cell given to the builder as the leaf
+# buffer of four or eight drives. A leaf drives some 25 fF, so each goes down a size while its slew stays
+# within the aim and its registers within their branch's arrivals. A cell given to the builder as the leaf
 # instead made it split the clusters, with 600 more buffers.
-set leaves [register_leaves]
-set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
-set resized [dict create]
-while {[llength $leaves]} {
-    global_route -start_incremental
-    set tried {}
-    foreach leaf $leaves {
-        set master [[$leaf getMaster] getName]
-        if {![dict exists $smaller $master]} continue
-        $leaf swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
-        lappend tried [list $leaf $master]
-    }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    set leaves {}
-    global_route -start_incremental
-    foreach entry $tried {
-        lassign $entry leaf master
-        if {[leaf_slew $leaf] > $clock_leaf_slew} {
-            $leaf swapMaster [[ord::get_db] findMaster $master]
-        } else {
-            dict set resized [$leaf getName] [[$leaf getMaster] getName]
-            lappend leaves $leaf
-        }
-    }
-    global_route -end_incremental
-    estimate_parasitics -global_routing
+# Leaves over the aim first go up a size, so that the ECO finds none to change.
+set update {
+    {global_route -start_incremental}
+    {global_route -end_incremental; estimate_parasitics -global_routing}
 }
+lassign [size_leaves larger $clock_leaf_slew_estimate $update] enlarged held
+puts "clock tree: [dict size $enlarged] leaf buffers made larger, [llength $held] over the aim held: $held"
+lassign [size_leaves smaller $clock_leaf_slew_estimate $update] resized
 detailed_placement
 puts "clock tree: [dict size $resized] leaf buffers made smaller, [llength [lsearch -all [dict values $resized] sg13g2_buf_2]] of them to the two-drive buffer"
 
@@ -110,7 +149,10 @@ puts "clock tree: [dict size $resized] leaf buffers made smaller, [llength [lsea
 # parser's gates 0.3 ns ahead of the tile buffer's on the routed block. A buffer goes behind a gate,
 # where it switches only while the gate is open, or ahead of a group of free registers on one net,
 # while the mean arrival of its registers, and of those behind every gate below it, stays short of the
-# latest branch by more than the tolerance, which is about half a buffer's delay.
+# latest branch by more than the tolerance, which is about half a buffer's delay. A gate with gates
+# below it also drives registers of its own, which a buffer behind the gate cannot move apart from the
+# inner gates: those registers are delayed in groups, as the free ones are. Left alone, the tile buffer's
+# unit gate kept its own registers 0.19 ns ahead of the mean.
 proc branch_loads {net} {
     set flops {}
     set gates {}
@@ -195,9 +237,14 @@ for {set round 1} {$round <= 12} {incr round} {
         dict set below $gate $gates
         dict set means $gate [expr {[llength $flops] ? [mean_arrival $flops] : 0.0}]
     }
-    set groups [free_groups $root_net]
+    set groups [lmap group [free_groups $root_net] { list clk $group }]
+    foreach gate $clock_gates {
+        if {[llength [dict get $below $gate]]} {
+            lappend groups {*}[lmap group [free_groups [[$gate findITerm GCLK] getNet]] { list $gate $group }]
+        }
+    }
     if {$round == 1} {
-        set target [tcl::mathfunc::max {*}[dict values $means] {*}[lmap group $groups {mean_arrival $group}]]
+        set target [tcl::mathfunc::max {*}[dict values $means] {*}[lmap group $groups {mean_arrival [lindex $group 1]}]]
         puts [format "clock tree: branches balanced to %.3f ns" $target]
     }
 
@@ -219,9 +266,10 @@ for {set round 1} {$round <= 12} {incr round} {
         lappend moved {*}[inside $gate]
         incr inserted
     }
-    # Free registers on one net can lie far apart, so their delay is a copy of the net's driver beside it.
-    foreach group $groups {
-        if {$target - [mean_arrival $group] <= $branch_tolerance} continue
+    # Registers on one net can lie far apart, so their delay is a copy of the net's driver beside it.
+    foreach entry $groups {
+        lassign $entry owner group
+        if {$owner in $moved || $target - [mean_arrival $group] <= $branch_tolerance} continue
         set driver [driver_of [[lindex $group 0] getNet]]
         lassign [$driver getLocation] x y
         delay_before $group [[$driver getMaster] getName] $x $y
@@ -361,6 +409,7 @@ foreach pass {1 2} {
     retune_memory_taps
     global_route -end_incremental
 }
+puts "clock tree: [rule_clock_nets] more nets above the leaves take the spacing rule"
 estimate_parasitics -global_routing
 set leaf_mean [register_clock_mean]
 foreach iterm $memory_clock_pins {

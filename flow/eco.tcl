@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/clock_taps.tcl
 
 set clock_tree_built 1
 load_scenes 12_detailed_route
@@ -42,75 +43,150 @@ proc limit_violators {} {
     }
     regexp -all -line {VIOLATED} $text
 }
+proc port_reference {} {
+    with_output_to_variable text {
+        report_checks -path_delay min -from [all_inputs -no_clocks] -scenes func_fast -format full_clock_expanded \
+            -digits 3
+    }
+    if {![regexp -line {^\s*(-?[\d.]+)\s+slack} $text -> slack]} {
+        set slack none
+    }
+    set reference [at_mean_arrival clk]
+    set pin [expr {[llength $reference] > 2 ? [get_full_name [lindex $reference end]] : "none"}]
+    return "$pin, worst input hold $slack ns at the fast corner"
+}
 set markers [router_markers $reports/13_eco_drc_before.rpt]
 puts "eco: [misses] missed checks, [limit_violators] limit violations, $markers router markers before"
+puts "eco: port reference [port_reference]"
+
+# The clock network stays as the tree stage routed it: its cells are held in place, and a net above the
+# leaves is routed again only where a leaf was made larger, which the log names.
+set clock_nets [clock_nets_above_leaves]
+set clock_cells [clock_cells]
+proc hold_clock_cells {status} {
+    foreach cell $::clock_cells {
+        $cell setPlacementStatus $status
+    }
+}
+
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
+            [lmap iterm [$inst getITerms] { $iterm getNet }]]
+    }
+    return $cells
+}
+
+# Every net whose pins were added, removed or moved loses its wires and is routed again; the rest stays.
+# New diodes and the nets that the antenna repair changes are logged one by one.
+proc route_again {before tag} {
+    global reports clock_nets antenna_margin dont_use_cells fill_cells
+    set block [ord::get_db_block]
+    set touched {}
+    set present {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set present $name 1
+        set now [list [$inst getLocation] [[$inst getMaster] getName] [lmap iterm [$inst getITerms] { $iterm getNet }]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set touched [$iterm getNet] 1
+                }
+            }
+        }
+    }
+    dict for {name was} $before {
+        if {![dict exists $present $name]} {
+            foreach net [lindex $was 2] {
+                if {$net ne "NULL" && ![catch {$net getName}]} {
+                    dict set touched $net 1
+                }
+            }
+        }
+    }
+    set rerouted 0
+    foreach net [dict keys $touched] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {$net in $clock_nets} {
+            puts "eco: clock net above the leaves routed again: [$net getName]"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    set added [llength [lmap name [dict keys $present] { expr {[dict exists $before $name] ? [continue] : $name} }]]
+    puts "eco: $tag: $added new cells, $rerouted nets routed again"
+    global_route -end_incremental
+    if {!$rerouted} {
+        return
+    }
+    detailed_route -output_drc $reports/13_eco_drc_$tag.rpt -verbose 1
+
+    # antennas on the detailed routes, with the antenna stage's margin
+    set wires {}
+    foreach net [$block getNets] {
+        if {[set wire [$net getWire]] ne "NULL"} {
+            dict set wires [$net getName] [$wire getLength]
+        }
+    }
+    set diodes_before [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq "sg13g2_antennanp" ? [$inst getName] : [continue]} }]
+    set_dont_use [lsearch -all -inline -not $dont_use_cells sg13g2_antennanp]
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    set_dont_use $dont_use_cells
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp" || [$inst getName] in $diodes_before} continue
+        puts "eco: $tag: antenna diode [$inst getName] on [[[$inst findITerm A] getNet] getName]"
+        incr diodes
+    }
+    set bridged 0
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+        if {[dict exists $wires [$net getName]] && [dict get $wires [$net getName]] != $length} {
+            puts "eco: $tag: antenna repair changed the wires of [$net getName]"
+            incr bridged
+        }
+    }
+    puts "eco: $tag: $diodes antenna diodes added, wires of $bridged nets changed by the antenna repair"
+    if {$diodes || $bridged} {
+        check_placement -verbose
+        detailed_route -output_drc $reports/13_eco_drc_${tag}_antennas.rpt -verbose 1
+    }
+}
 
 # repair on extracted wires
-# The limits keep their margins here too: sign-off's extraction reads long nets slower still. Every net
-# whose pins were added, removed or moved loses its wires and is routed again; the rest stays.
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
-        [lmap iterm [$inst getITerms] { $iterm getNet }]]
-}
+# The limits keep their margins here too: sign-off's extraction reads long nets slower still.
+set before [snapshot]
 remove_fillers
 global_route -start_incremental
-source [file dirname [info script]]/clock_taps.tcl
-source [file dirname [info script]]/clock_rehook.tcl
-puts "eco: [rehook_late_subtrees] late clock subtrees hung from earlier buffers"
-puts "eco: [enlarge_slow_leaves] leaf buffers made larger for the slew at their clock pins"
+lassign [size_leaves larger $clock_leaf_slew {{} {}}] enlarged held
+puts "eco: [dict size $enlarged] leaf buffers made larger for the slew at their clock pins, [llength $held] held by the balance or the largest size: $held"
 repair_after_tree
+hold_clock_cells FIRM
 detailed_placement
-retune_memory_taps
+hold_clock_cells PLACED
+route_again $before repair
 
-set touched {}
-set present {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set present $name 1
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [lmap iterm [$inst getITerms] { $iterm getNet }]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set touched [$iterm getNet] 1
-            }
-        }
-    }
-}
-dict for {name was} $before {
-    if {![dict exists $present $name]} {
-        foreach net [lindex $was 2] {
-            if {$net ne "NULL" && ![catch {$net getName}]} {
-                dict set touched $net 1
-            }
-        }
-    }
-}
-set rerouted 0
-foreach net [dict keys $touched] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "eco: [llength [lmap name [dict keys $present] { expr {[dict exists $before $name] ? [continue] : $name} }]] new cells, $rerouted nets routed again"
-global_route -end_incremental
-if {$rerouted} {
-    detailed_route -output_drc $reports/13_eco_drc.rpt -verbose 1
-}
+# hold on the final extraction
+# The constraints are read again on the extraction of the repaired routes, so that the port delays count
+# from the reference pin that sign-off picks on the same wires, and hold is repaired once more.
+extract_parasitics
+write_spef $build/13_eco_routed.spef
+read_extracted $build/13_eco_routed.spef
+puts "eco: port reference [port_reference]"
+set before [snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+hold_clock_cells FIRM
+detailed_placement
+hold_clock_cells PLACED
+route_again $before hold
 
-# antennas on the detailed routes
-# The nets routed again here had no margin under the antenna ratios, and sign-off's reading of the
-# routes put one memory address net 1% over its ratio where the router's put it under. Nets within the
-# margin get a bridge or a diode, and the router then cleans up after them.
-set_dont_use [lsearch -all -inline -not $dont_use_cells sg13g2_antennanp]
-set cured [repair_antennas sg13g2_antennanp -ratio_margin $eco_antenna_margin]
-puts "eco: [expr {[string is integer -strict $cured] ? $cured : [llength $cured]}] antenna diodes added on detailed routes"
-check_placement -verbose
-detailed_route -output_drc $reports/13_eco_drc_antennas.rpt -verbose 1
-set_dont_use $dont_use_cells
 filler_placement $fill_cells
 global_connect
 extract_parasitics
@@ -119,6 +195,7 @@ read_extracted $build/13_eco_after.spef
 
 set markers [router_markers $reports/13_eco_drc_after.rpt]
 puts "eco: [misses] missed checks, [limit_violators] limit violations, $markers router markers after"
+puts "eco: port reference [port_reference]"
 puts "eco: [check_antennas -report_file $reports/13_eco_antennas.rpt] antenna violations"
 report_stage 13_eco
 save_stage 13_eco

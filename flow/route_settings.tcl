@@ -1,25 +1,38 @@
 # clock tree
 set clock_max_skew 0.15
-# slew at register clock pins that a smaller leaf buffer may reach, slow corner, in ns; the builder's own
-# leaves reach 0.113 ns, and sign-off allows 0.15 ns at the typical corner, where slews are a third lower
-set clock_leaf_slew 0.14
+# widest span of a clock net's pins, in um, beyond which the net takes the spacing rule and a strong
+# driver; a branch net of 1,727 um coupled 0.245 of the supply into its far leaf, and nets of about 1 mm
+# reached 0.21 to 0.23 (run record Clock network on release 1.3)
+set clock_net_reach 600
+# The nets above the leaves keep twice the spacing from their neighbours (run record Clock network on
+# release 1.3).
+set clock_spacing *2
+# leaf buffer sizes, smallest first; a leaf steps along them for the slew at its clock pins
+set clock_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# slew at register clock pins, slow corner, in ns: a leaf is made smaller at the clock tree stage only
+# while the estimate stays within the aim, and larger on extracted wires above the limit, which stands a
+# fifth under sign-off's 0.15 ns at the typical corner, where slews are a third lower; extraction added
+# at most 22 ps to the estimate at any clock pin (run clock-ndr), so that the ECO finds no leaf to change
+set clock_leaf_slew_estimate 0.14
+set clock_leaf_slew 0.18
+# arrival window of the registers behind one gate that leaf sizing may fill, in ns; with the branches
+# balanced to 0.05 ns this keeps the register spread under the project's 0.25 ns
+set clock_branch_spread 0.1
+
 set memory_clock_buffer sg13g2_buf_8
-# lead of the memory clock pins over the register leaves, in ns
-set memory_clock_lead 0.5
+# lead of the memory clock pins over the register leaves on the clock tree stage's estimates, in ns;
+# extracted, the register leaves come some 0.07 ns later against the memory pins than estimated (run
+# clock-ndr), which puts the routed lead near 0.5 ns
+set memory_clock_lead 0.43
 
 # clock balance: memory trunks and ladders, and delay ahead of early clock gates
 # A ladder stage takes about 0.1 ns at the slow corner, so the taps land within about half of that.
 set memory_trunk_cell sg13g2_buf_16
-set memory_trunk_step 500.0
+set memory_trunk_step $clock_net_reach
 set memory_ladder_cell sg13g2_buf_2
 set memory_ladder_stages 16
 set branch_delay_cell sg13g2_buf_1
 set branch_tolerance 0.05
-# A subtree whose registers all come later than this behind the mean on the routed block is hung from an
-# earlier buffer of its branch, by an estimate of the clock wire's delay at the slow corner, in ns per um.
-set late_subtree_tolerance 0.08
-set clock_wire_delay_per_um 0.0004
-set rehook_reach 600.0
 
 # rc corners
 # Sign-off extracts with the kit's rules and times the slow corner with every capacitance 12% over
@@ -52,6 +65,4 @@ set margin_adjustment 0.95
 
 # antennas and fill
 set antenna_margin 20
-# margin under the antenna ratios kept on the nets that the ECO routes again, in percent
-set eco_antenna_margin 5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
