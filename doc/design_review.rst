@@ -14,6 +14,8 @@ from the review of the hand-off's open risks on the layout of release 1.0.
 Neither of those needed a change of the layout, so release 1.1 has no ECO.
 DR-19 to DR-21 come from the reviews of the two clock gating changes of
 release 1.2, each read against the specification and the change alone.
+DR-22 and DR-23 come from the causes of the clock network's two misses on the
+layout of release 1.2 (run record Clock network causes on release 1.2).
 Severity S is serious and M minor. The fixes are part of the
 specification.
 
@@ -256,6 +258,29 @@ specification.
        runs measure what the switching costs.
      - ``make power-ratio`` and ``make power-breakdown`` on run
        ``power-final``
+   * - DR-22
+     - S
+     - The plan bounded no clock net's length or coupling. The tree builder
+       hung a far gate's leaf on a branch net of 1,727 um at the default
+       spacing, and a glitch of 0.245 of the supply reached that leaf at the
+       fast corner, over the limit of 0.2.
+     - Every clock net above the leaves is routed at twice the spacing, and
+       a clock net whose pins span more than 600 um, a leaf's too, takes the
+       same rule and a sixteen-drive driver, from the clock tree stage on.
+     - ``make crosstalk`` on run ``clock-long``
+   * - DR-23
+     - M
+     - The branch balance delayed a gate together with its inner gates, so a
+       gate's own registers stayed early, and the ECO moved subtrees, enlarged
+       leaves and moved the memory taps on extracted wires without checking
+       the balance. The registers spread by 0.348 ns against the plan's
+       0.25 ns. The ECO's hold repair also timed the ports from a reference
+       pin chosen before those changes.
+     - A gate's own registers are delayed in groups, leaves are sized only
+       within their branch's window, the ECO leaves the clock network in
+       place, and hold is repaired again on the extraction of the ECO's
+       routes with the constraints read on it.
+     - ``make clock-report`` and sign-off ``slack`` on run ``clock-long``
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full

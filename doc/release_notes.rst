@@ -1,6 +1,101 @@
 Pierrot-FBD release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 lays out the clock network of release 1.2 again, on the same
+outline and pins and at the same RTL, so it drops into the SoC floorplan in
+place of release 1.2. Release 1.2 had left two of the project's own targets
+that release 1.1 met: one long clock net failed ``make crosstalk``, and the
+register clock spread was 0.348 ns against 0.25 ns. The causes were traced on
+release 1.2's own databases (run record Clock network causes on release 1.2,
+design review rows DR-22 and DR-23) and fixed in the clock tree stage and the
+ECO (run record Clock network on release 1.3). Every clock net above the
+leaves is routed at twice the spacing, every clock net whose pins span more
+than 600 um takes that rule and a sixteen-drive driver, the balance moves a
+gate's own registers apart from its inner gates, leaves are sized only within
+their branch's window, and the ECO leaves the clock network in place and
+repairs hold once more on the extraction of its routes.
+
+The layout is that of run ``clock-long``. Its whole sign-off run (``make
+signoff`` with ``--record`` on commit 0b7cd7d) ended in ``SIGNOFF PASS
+pierrot_fbd: 29 passed``, and every own measurement passed, ``make
+crosstalk`` and ``make clock-report`` among them. The standard-cell area is
+800,341 um2, 965 um2 over release 1.1's, and stays open in
+``signoff/pending``. The release run and its figures are in the run record
+Release 1.3.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - ``make crosstalk``, worst simulated net
+     - 0.245 of the supply, a clock net (failed)
+     - 0.153, a reset net; 0.149 on a clock net
+   * - register clock spread, slow corner
+     - 0.348 ns (target 0.25 ns missed)
+     - 0.215 ns
+   * - port registers, slow corner
+     - 0.096 ns
+     - 0.128 ns
+   * - memories ahead of the register mean, slow corner
+     - 0.495 to 0.504 ns
+     - 0.546 to 0.557 ns
+   * - sign-off's clock skew and port skew
+     - 0.341 ns, 0.237 ns
+     - 0.210 ns, 0.114 ns
+   * - clock nets at twice the spacing or more
+     - 38 (the builder's rule, half the levels)
+     - 803 (every net above the leaves, the long leaf nets and the nets
+       behind branch delays)
+   * - clock nets routed again by the ECO
+     - those of 6 moved subtrees, 116 enlarged leaves and 6 moved taps
+     - none
+   * - standard cells and clock network, full load (typical corner)
+     - 32.422 mW
+     - 32.793 mW
+   * - whole block with memories, full load
+     - 53.026 mW
+     - 53.397 mW
+   * - idle and quarter tile rate, share of full load
+     - 5.0%, 36.4%
+     - 5.1%, 36.7%
+   * - sign-off's ``power`` figure
+     - 39.93 mW
+     - 40.23 mW
+   * - clock tree buffers and inverters
+     - 6.121 mW
+     - 6.356 mW
+   * - repair and hold buffers
+     - 2.353 mW
+     - 2.641 mW
+   * - standard-cell area
+     - 798,276 um2
+     - 800,341 um2 (target 799,376 um2 missed)
+   * - placed cells, hold buffers
+     - 38,318, 1,388
+     - 38,253, 1,315
+   * - setup slack, slow corner
+     - +0.444 ns
+     - +0.762 ns
+   * - hold slack, fast corner
+     - +0.073 ns
+     - +0.090 ns
+   * - die and pins
+     - 2,405.28 x 1,209.60 um, 380 pins
+     - the same, held by ``make views-check``
+
+The RTL, the constraints and the testbench did not change. The layout
+scripts changed in the clock tree stage and the ECO only, and the placed
+database is that of release 1.2.
+
 Release 1.2
 -----------
 

@@ -674,14 +674,22 @@ The clock enters at the north centre and runs down a trunk in the centre,
 with branches into each macro channel and the lane region. Each clock gate
 is placed at the centre of the registers it drives before the tree is built.
 The tree builder balances the gated branches against each other only
-coarsely, so a buffer is put ahead of every branch that arrives early, until
-all branches lie within 0.05 ns of the latest one. A subtree that a long
-routed wire makes late is hung from an earlier buffer of its own branch after
-routing. The memories are kept off the register tree. Each pair of memories
+coarsely, so a buffer is put behind every gate whose branch arrives early,
+and ahead of every early group of registers that a gate drives beside its
+inner gates, until all branches lie within 0.05 ns of the latest one. Leaf
+buffers are sized to their load only within an arrival window of 0.1 ns per
+branch. The memories are kept off the register tree. Each pair of memories
 gets a trunk of its own from the clock port and a ladder of 16 small buffers,
 and each memory's clock buffer takes the ladder stage that brings its clock
-pin nearest 0.5 ns ahead of the register mean. These taps are set again
-after the last repair.
+pin about 0.5 ns ahead of the register mean, within 0.15 ns on the routed
+block. The whole
+clock network is built and balanced at the clock tree stage, and later repairs
+leave it in place.
+
+Every clock net above the leaves is routed at twice the spacing, and a clock
+net whose pins span more than 600 um, a leaf's too, is routed so and driven
+by a sixteen-drive buffer, so that a coupled glitch keeps within the limit
+given below.
 
 The reset synchronizer sits at the middle of the output registers, just
 above the south band, and ``rst_n`` crosses the block from its north pin to

@@ -59,3 +59,13 @@ power-spacing3,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: th
 power-spacing-wide,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: the six long clock nets at twice the width and five times the spacing, 20% antenna margin in the ECO (jumpers on 66 nets); sign-off slack failed: hold -0.018 ns at the fast corner on 5 ends, where the flow read +0.05 ns; not taken"
 power-spacing5,2026-12-21,963572f,routed,,,,227,0,798276,38318,"working tree: the six long clock nets at five times the spacing, 20% antenna margin; crosstalk passed (worst 0.175 on a reset net), sign-off antenna passed, but sign-off slack failed: hold -0.026 ns at the fast corner from scan_in[0] (the flow read +0.080 ns against its own port reference) and two ends into the raster's write data at -0.004 and -0.002 ns; not taken"
 release-1.2,2026-12-21,c73f39e,signed off,0.444,0.000,0.073,227,0,798276,38318,"tag v1.2; fresh clone beside the locked limits and empty build; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS 30 passed (lock and record); same layout as power-final; every own check but crosstalk (0.245, signoff/pending); 806 views agree; EQUIVALENT; register clock spread 0.348 ns (target 0.25 missed); make exit 2; 66 minutes"
+release-1.2-rebuild,2026-12-21,c73f39e,views,,,,,,,,"v1.2 rebuilt from its tag in a clone of its own (make gds and make views): synthesized placed and final netlists final DEF and SPEF byte-equal to release-1.2; GDS equal by strmcmp; views equal but for the SPEF date lines and the run name of the power table (record Release 1.3)"
+clock-ndr,2026-12-21,4c24aa2,routed,0.530,0.000,0.090,300,0,806686,,"working tree: nets above the leaves at twice the spacing from the clock tree stage, the builder's cells within 400 um, leaves sized inside their branch's range, the ECO without clock changes and with a hold repair on its routed extraction, 20% antenna margin; crosstalk passed (0.143); register spread 0.367 ns (the tile buffer's unit gate 0.19 ns early); memories 0.615 to 0.654 ns ahead; 33.531 mW; ECO enlarged 4 leaves; not taken"
+clock-groups,2026-12-21,4c24aa2,routed,,,,272,0,810066,38628,"working tree: clock-ndr with a gate's own registers delayed in groups, leaves over the aim enlarged at the tree stage, memory lead 0.43 ns on the estimate; spread 0.192 ns; memories 0.542 to 0.576 ns ahead; ECO enlarged 2 leaves; not taken"
+clock-window,2026-12-21,4c24aa2,routed,,,,299,0,804862,38469,"working tree: clock-groups with a leaf window of at least 0.1 ns (776 leaves smaller); crosstalk passed (0.116); spread 0.193 ns; 33.303 mW; ECO enlarged 7 leaves; area 5486 um2 over release 1.1; not taken"
+clock-distance600,2026-12-21,4c24aa2,routed,0.406,0.000,0.090,362,0,800780,,"working tree: clock-window with the builder's cells within 600 um; spread 0.198 ns; memories 0.465 to 0.507 ns ahead; 32.815 mW; crosstalk failed on two nets of about 1 mm (0.230 and 0.206 of the supply); ECO enlarged 9 leaves; not taken"
+clock-eco-limit,2026-12-21,4c24aa2,routed,,,,362,0,800729,,"working tree: the ECO alone on the routes of clock-distance600 with a leaf limit of 0.15 ns: one leaf enlarged; not measured further"
+clock-aim013,2026-12-21,4c24aa2,routed,,,,365,0,801988,38342,"working tree: clock-distance600 with a tree stage leaf aim of 0.13 ns and an ECO leaf limit of 0.18 ns: no leaf enlarged in the ECO; not measured further"
+clock-split,2026-12-21,4c24aa2,stopped,,,,,,,,"working tree: a repeater halfway to the far pins of each clock net spanning over 600 um, pass after pass: 103 repeaters (93 with the builder's distance of 400 um), branches balanced to 3.875 ns with 532 delay buffers; stopped at the clock tree stage"
+clock-long,2026-12-21,0b7cd7d,sign-off,0.762,0.000,0.090,396,0,800341,38253,"clock nets spanning over 600 um take the spacing rule and a sixteen-drive driver (28 nets, 9 drivers), leaf aim 0.14 ns, ECO limit 0.18 ns; crosstalk passed (0.153 on a reset net, 0.149 on a clock net); spread 0.215 ns; memories 0.546 to 0.557 ns ahead; 32.793 mW, 53.397 mW in all; no clock net above the leaves routed again in the ECO; area 965 um2 over release 1.1 (signoff/pending); make signoff with --record on 0b7cd7d: SIGNOFF PASS 29 passed, power 40.23 mW, every own measurement passed, 806 views agree, EQUIVALENT; the layout of release 1.3"
+clock-aim015,2026-12-21,0b7cd7d,routed,,,,456,0,799524,38243,"working tree: clock-long with a tree stage leaf aim of 0.15 ns (783 smaller); spread 0.285 ns; ECO enlarged one leaf; not taken"
