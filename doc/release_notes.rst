@@ -23,8 +23,17 @@ signoff`` with ``--record`` on commit 0b7cd7d) ended in ``SIGNOFF PASS
 pierrot_fbd: 29 passed``, and every own measurement passed, ``make
 crosstalk`` and ``make clock-report`` among them. The standard-cell area is
 800,341 um2, 965 um2 over release 1.1's, and stays open in
-``signoff/pending``. The release run and its figures are in the run record
-Release 1.3.
+``signoff/pending``.
+
+Release 1.3 is commit b0f0800. Its release run, ``make signoff`` with
+``--release`` from a fresh clone beside the locked limits with an empty
+build folder, rebuilt the layout of clock-long byte for byte and ended in
+``SIGNOFF PASS pierrot_fbd: 30 passed`` with the lock and record checks, and
+``make signoff`` exited 0. Every own measurement passed, the views were read
+back (806 items agree), and the final netlist was proved equal to the RTL.
+The kit's extra DRC rules found no marker on the same GDS (run record Release
+1.3). Release 1.2 was rebuilt from its tag in the same session, with its
+netlists, DEF and views equal to its release run.
 
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -169,9 +169,21 @@ only by ``make crosstalk``.
 
 The spread is 0.215 ns at the slow corner (0.093 ns at the fast one), the
 port registers lie within 0.128 ns, and the memories 0.551 ns ahead of the
-register mean (0.546 to 0.557). The flow's worst hold into the input ports,
-on the extraction that its last hold repair used, was +0.113 ns, and
-sign-off's worst hold was +0.090 ns, on a register path.
+register mean (0.546 to 0.557).
+
+The ECO's last hold repair timed the ports from
+``u_raster.u_out_queue.g_entry[0].data[46]$_DFF_PP0_/CLK``, picked on the
+extraction of its own routes, and read +0.113 ns of hold into the input
+ports at the fast corner. Sign-off's sessions picked
+``u_tile_buf.slot_error[88]$_DFFE_PP0P_/CLK`` at the fast corner and
+``u_raster.g_capture[1].data[22]$_DFF_PP0_/CLK`` at the slow one. Read
+again in an OpenROAD session on sign-off's layout and parasitics of the
+whole sign-off run, the flow's pin lies 0.002 ns after sign-off's register
+mean at the fast corner (0.9585 ns) and 0.006 ns before it at the slow one
+(2.3233 ns), and the worst input hold there is +0.116 ns
+(``m_axi_rdata[49]`` into ``u_axi_rd.beat_data[49]``), 3 ps from the
+flow's figure. Sign-off's worst hold of all is +0.090 ns, on a register
+path, and its worst output hold +0.181 ns.
 
 clock-aim015
 ~~~~~~~~~~~~
@@ -222,6 +234,36 @@ routed block has 0.113 ns of input hold. The rest is logic sized up by the
 setup repair. The three well-founded attempts at the area, the builder's
 distance of 400 um (804,862 um2), of 600 um with a tighter leaf aim
 (800,780 and 801,988 um2) and the long-net rule (800,341 um2), all missed.
+
+Hold buffers
+------------
+
+Each hold buffer of the final netlist was followed through the buffers
+behind it to the pins it delays (a scratch reading of ``14_final.v``, not a
+project script):
+
+=========================  ==================  ==================
+hold buffers ending on     power-final         clock-long
+=========================  ==================  ==================
+memory inputs              578, 5,777 um2      660, 6,688 um2
+register data inputs       562, 4,086 um2      34, 254 um2
+scan inputs (shift)        200, 1,490 um2      316, 2,462 um2
+output ports               32, 232 um2         297, 2,156 um2
+other                      16, 117 um2         8, 59 um2
+all                        1,388, 11,701 um2   1,315, 11,618 um2
+=========================  ==================  ==================
+
+The memories' long input hold, which the 0.5 ns lead covers only in part,
+keeps half of them. The balance of release 1.3 took the hold buffers between
+registers from 562 to 34. Those before the output ports rose from 32 to 297,
+127 of them at ``m_pix_tdata``: the flow's timer checks output hold against
+the late arrival of the port reference, where sign-off takes the early one,
+which makes the flow's output hold about 0.07 ns worse than sign-off's (run
+record Clock network causes on release 1.2, section Port reference pin), and
+sign-off's worst output hold on clock-long is +0.181 ns. These 2,156 um2
+are more than the area's miss. Timing the flow's output hold as sign-off
+does is the next step for the area; it was found after the release run had
+started and was not tried.
 
 Not checked
 -----------

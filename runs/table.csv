@@ -69,3 +69,4 @@ clock-aim013,2026-12-21,4c24aa2,routed,,,,365,0,801988,38342,"working tree: cloc
 clock-split,2026-12-21,4c24aa2,stopped,,,,,,,,"working tree: a repeater halfway to the far pins of each clock net spanning over 600 um, pass after pass: 103 repeaters (93 with the builder's distance of 400 um), branches balanced to 3.875 ns with 532 delay buffers; stopped at the clock tree stage"
 clock-long,2026-12-21,0b7cd7d,sign-off,0.762,0.000,0.090,396,0,800341,38253,"clock nets spanning over 600 um take the spacing rule and a sixteen-drive driver (28 nets, 9 drivers), leaf aim 0.14 ns, ECO limit 0.18 ns; crosstalk passed (0.153 on a reset net, 0.149 on a clock net); spread 0.215 ns; memories 0.546 to 0.557 ns ahead; 32.793 mW, 53.397 mW in all; no clock net above the leaves routed again in the ECO; area 965 um2 over release 1.1 (signoff/pending); make signoff with --record on 0b7cd7d: SIGNOFF PASS 29 passed, power 40.23 mW, every own measurement passed, 806 views agree, EQUIVALENT; the layout of release 1.3"
 clock-aim015,2026-12-21,0b7cd7d,routed,,,,456,0,799524,38243,"working tree: clock-long with a tree stage leaf aim of 0.15 ns (783 smaller); spread 0.285 ns; ECO enlarged one leaf; not taken"
+release-1.3,2026-12-21,b0f0800,signed off,0.762,0.000,0.090,396,0,800341,38253,"tag v1.3; fresh clone beside the locked limits and empty build; signoff lock passed; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS 30 passed (lock and record), exit 0; same layout as clock-long byte for byte; every own check passed (crosstalk 0.153, spread 0.215 ns); 806 views agree; EQUIVALENT; 66 minutes; make drc-extra on the same GDS passed"

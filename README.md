@@ -39,8 +39,17 @@ marker), the lane proof, the views' read-back (806 items agree, with release
 the standard cells with the clock network take 32.793 mW (release 1.2:
 32.422 mW) and the whole block 53.397 mW. The standard-cell area is 800,341
 um2, 965 um2 over the target of release 1.1's, and stays open in
-`signoff/pending`. The release run is recorded in the run record Release 1.3
-once it has run.
+`signoff/pending`.
+
+Release 1.3 is commit b0f0800, tagged `v1.3`. From a fresh clone of it,
+beside the locked limits, with an empty build folder, `make signoff` with
+`--release` (run `release-1.3`) rebuilt the layout of clock-long byte for
+byte and ended in `SIGNOFF PASS pierrot_fbd: 30 passed` with the lock and
+record checks on 2026-12-21, and `make signoff` exited 0: every own
+measurement passed, the views were read back (806 items agree) and the final
+netlist was proved equal to the RTL. SoC integration has not yet accepted
+them (run record Release 1.3). The kit's extra DRC rules (`make drc-extra`)
+found no marker on the same GDS.
 
 Release 1.2 (commit c73f39e, tag `v1.2`) keeps the layout of run
 `power-final`, and was rebuilt from its tag in this release's session with
@@ -60,15 +69,18 @@ What is open or was not checked:
 - The standard-cell area is 800,341 um2 against the target of 799,376 um2
   (`signoff/pending`). The repair after the tree, on placement estimates,
   puts delay cells at 155 input ports where release 1.2 had 30, though the
-  routed block has 0.113 ns of input hold; three attempts at the clock
-  network missed the target (run record Clock network on release 1.3).
-- The rows `crosstalk` and `clock_spread` of `signoff/pending` stay until
-  the release run measures them closed.
+  routed block has 0.113 ns of input hold, and 297 hold buffers (2,156 um2)
+  stand before the output ports against 32 on release 1.2, because the
+  flow's timer checks output hold against the port reference's late arrival
+  where sign-off takes the early one. Three attempts at the clock network
+  missed the target; timing the flow's output hold as sign-off does is the
+  next step (run record Clock network on release 1.3).
 - SoC integration has not yet accepted the views.
 - The kit's extra DRC rules are not part of the sign-off run; `make
-  drc-extra` runs them on its own (run record Release 1.3). The density
-  rules were not run, because the block carries no metal fill; the SoC fills
-  over it, within the layers and keep-outs of the integration notes.
+  drc-extra` ran them on release 1.3's GDS and found no marker (run record
+  Release 1.3). The density rules were not run, because the block carries no
+  metal fill; the SoC fills over it, within the layers and keep-outs of the
+  integration notes.
 - Two mutants survive sign-off's testbench, each explained in the
   verification description. Three more are caught only by the clock gate
   probe, which reaches inside the block and so runs outside sign-off
