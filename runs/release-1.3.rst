@@ -106,9 +106,11 @@ port in an SDC) failed ``views_check`` with its own message.
 CI
 --
 
-``.ci/run`` passed in a fresh clone of 3e1825a, which has the flow of
-release 1.3, with an empty ``HOME`` and a bare environment (exit 0, 21
-minutes while the whole sign-off of clock-long ran beside it).
+``.ci/run`` passed in fresh clones with an empty ``HOME`` and a bare
+environment: on 3e1825a, which has the flow of release 1.3 (exit 0, 21
+minutes while the whole sign-off of clock-long ran beside it), and on
+52337b1, the commit of this record's first version (exit 0, 13 minutes),
+with the placed netlist proved equivalent to the RTL.
 
 Not done
 --------
