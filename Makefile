@@ -125,10 +125,10 @@ $(FINAL).png: $(KEYS)/final_picture.key
 gds: $(FINAL).gds $(FINAL).png
 
 # the clock network's routes on the final layout, every other net hidden
-$(KEYS)/clock_picture.key: $(FINAL).def flow/clock_picture.tcl flow/settings.tcl
+$(KEYS)/clock_picture.key: $(FINAL).def flow/picture.tcl flow/settings.tcl
 
 $(FINAL)_clock.png: $(KEYS)/clock_picture.key
-	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ $(PICTURE) flow/clock_picture.tcl > $(FLOW_DIR)/clock_picture.log 2>&1 \
+	PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ PICTURE_NETS=clock $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/clock_picture.log 2>&1 \
 	    || { tail -30 $(FLOW_DIR)/clock_picture.log; exit 1; }
 
 .PHONY: clock-picture

@@ -149,35 +149,20 @@ proc size_leaves {direction aim update} {
     list $resized [dict keys $held]
 }
 
-# clock nets above the leaves: each net of the clock network that drives a clock buffer or gate
-proc clock_nets_above_leaves {} {
-    set block [ord::get_db_block]
-    set found {}
-    set queue [list [[$block findBTerm clk] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        set above 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                set output [$inst findITerm X]
-            } elseif {$master eq "sg13g2_slgcp_1"} {
-                set output [$inst findITerm GCLK]
-            } else {
-                continue
-            }
-            set above 1
-            if {[$output getNet] ne "NULL"} {
-                lappend queue [$output getNet]
-            }
-        }
-        if {$above} {
-            lappend found $net
+# outputs of the clock buffers and gates that a clock net drives
+proc clock_stage_outputs {net} {
+    set outputs {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            lappend outputs [$inst findITerm X]
+        } elseif {$master eq "sg13g2_slgcp_1"} {
+            lappend outputs [$inst findITerm GCLK]
         }
     }
-    return $found
+    return $outputs
 }
 
 # every net of the clock network, the leaves' nets among them
@@ -187,23 +172,18 @@ proc clock_network_nets {} {
     while {[llength $queue]} {
         set queue [lassign $queue net]
         lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                set output [$inst findITerm X]
-            } elseif {$master eq "sg13g2_slgcp_1"} {
-                set output [$inst findITerm GCLK]
-            } else {
-                continue
-            }
+        foreach output [clock_stage_outputs $net] {
             if {[$output getNet] ne "NULL"} {
                 lappend queue [$output getNet]
             }
         }
     }
     return $found
+}
+
+# clock nets above the leaves: each net of the clock network that drives a clock buffer or gate
+proc clock_nets_above_leaves {} {
+    lmap net [clock_network_nets] { expr {[llength [clock_stage_outputs $net]] ? $net : [continue]} }
 }
 
 # cells of the clock network: its buffers, leaves among them, and its gates

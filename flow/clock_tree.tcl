@@ -90,7 +90,7 @@ route_globally
 # The builder hung far sinks on nets of up to 1.9 mm, and on those the crosstalk screening estimate passed
 # the limit. A net of the tree whose pins span more than the reach, a leaf's net too, takes the spacing
 # rule and a sixteen-drive driver, which halve its coupling and the resistance that holds it. Repeaters
-# halfway to the far pins instead put the branches they delayed 1.5 ns behind the rest (run clock-split).
+# halfway to the far pins instead put the branches they delayed 1.6 ns behind the rest (run clock-split).
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     list [$box xCenter] [$box yCenter]

@@ -81,7 +81,7 @@ proc snapshot {} {
 # Every net whose pins were added, removed or moved loses its wires and is routed again; the rest stays.
 # New diodes and the nets that the antenna repair changes are logged one by one.
 proc route_again {before tag} {
-    global reports clock_nets antenna_margin dont_use_cells fill_cells
+    global reports clock_nets antenna_margin dont_use_cells
     set block [ord::get_db_block]
     set touched {}
     set present {}

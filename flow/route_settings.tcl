@@ -22,7 +22,7 @@ set clock_branch_spread 0.1
 set memory_clock_buffer sg13g2_buf_8
 # lead of the memory clock pins over the register leaves on the clock tree stage's estimates, in ns;
 # extracted, the register leaves come some 0.07 ns later against the memory pins than estimated (run
-# clock-ndr), which puts the routed lead near 0.5 ns
+# clock-ndr); on clock-long the routed lead came to 0.55 ns, within the plan's 0.5 +/- 0.15 ns
 set memory_clock_lead 0.43
 
 # clock balance: memory trunks and ladders, and delay ahead of early clock gates
