@@ -122,9 +122,9 @@ clock-split
 ~~~~~~~~~~~
 
 A repeater, a copy of the driver, went halfway to the far pins of every clock
-net whose pins spanned more than 600 um, pass after pass. It placed 103
-repeaters (93 with the builder's distance of 400 um), many of them in chains,
-and the branches behind them came 1.5 ns after the rest: the balance aimed at
+net whose pins spanned more than 600 um, in up to four passes, so that a
+repeater's own net could get another. It placed 103 repeaters (93 with the
+builder's distance of 400 um), and the branches behind them came 1.6 ns after the rest: the balance aimed at
 3.875 ns against 2.29 ns and added 532 delay buffers in 12 rounds, with the
 memories 1.3 ns ahead. Both runs were stopped at the clock tree stage.
 
