@@ -103,6 +103,16 @@ six bad copies (a moved pin, a pin off the reference, a supply pin of the
 wrong use, a dropped Liberty arc, a dropped output delay and an unknown
 port in an SDC) failed ``views_check`` with its own message.
 
+After the release
+-----------------
+
+Commit bc34c9a restructured two flow scripts without changing what they do:
+one walk of the clock network now gives both lists of clock nets, and the
+clock routes picture is a mode of the layout picture script. The clock tree
+stage and every stage after it were run again with it in the build of
+clock-long, and gave the final DEF, netlist and pictures byte for byte and
+the GDS equal by ``strmcmp`` to the release run's.
+
 CI
 --
 

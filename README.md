@@ -49,7 +49,8 @@ record checks on 2026-12-21, and `make signoff` exited 0: every own
 measurement passed, the views were read back (806 items agree) and the final
 netlist was proved equal to the RTL. SoC integration has not yet accepted
 them (run record Release 1.3). The kit's extra DRC rules (`make drc-extra`)
-found no marker on the same GDS.
+found no marker on the same GDS. The flow scripts on main were restructured
+after the release (commit bc34c9a) and rebuild the same layout byte for byte.
 
 Release 1.2 (commit c73f39e, tag `v1.2`) keeps the layout of run
 `power-final`, and was rebuilt from its tag in this release's session with
