@@ -24,6 +24,7 @@ route_globally $build/reports/9_global_route_congestion.rpt
 # repair on global routes
 estimate_parasitics -global_routing
 read_modes_on_tree
+input_hold_on_routes
 repair_after_tree
 global_route -start_incremental
 detailed_placement

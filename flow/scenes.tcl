@@ -7,16 +7,93 @@ foreach memory $memories {
 }
 set sdc_files [dict create func $::env(FLOW_SDC_FUNC) shift $::env(FLOW_SDC_SHIFT)]
 
+# Each scene times a copy of its mode of its own, so that the output budgets can follow the port
+# reference at that scene's corner.
 proc read_modes {} {
     global sdc_files
     dict for {mode sdc} $sdc_files {
-        read_sdc -mode $mode $sdc
-        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-            set_mode $mode
-            set_propagated_clock [all_clocks]
+        foreach corner {slow fast} {
+            read_sdc -mode ${mode}_$corner $sdc
+            if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+                set_mode ${mode}_$corner
+                set_propagated_clock [all_clocks]
+            }
         }
     }
-    set_mode func
+    if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength [sta::scenes]] == 4} {
+        dict for {mode sdc} $sdc_files {
+            foreach corner {slow fast} {
+                outputs_from_reference ${mode}_$corner
+            }
+        }
+    }
+    set_mode func_slow
+}
+
+# Output budgets against the reference pin's early arrival for hold and its late arrival for setup
+# The timer here takes the reference's late arrival on an output hold check and its early one on output
+# setup, the opposite ends from sign-off's timer (run record Clock network causes on release 1.2). Each
+# output delay is moved by the gap between the two arrivals at the scene's corner, and on hold also by
+# the reconvergence credit that this timer takes and sign-off's does not. Set against the ideal clock
+# edge instead, the delays were reported right, but the hold repair padded output paths that met by
+# 0.17 ns with 0.8 ns of delay cells (run record Area at the port hold repair).
+proc outputs_from_reference {scene} {
+    global build
+    set_mode $scene
+    set written $build/reports/modes/$scene.sdc
+    file mkdir [file dirname $written]
+    write_sdc -mode $scene $written
+    set in [open $written]
+    set lines [split [read $in] "\n"]
+    close $in
+    set delays {}
+    set reference ""
+    foreach line $lines {
+        if {![string match set_output_delay* $line]} continue
+        if {![regexp {^set_output_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+                $line -> value clock side pin port]} {
+            error "outputs_from_reference: $scene: unread output delay: $line"
+        }
+        if {$reference eq ""} {
+            set reference $pin
+        } elseif {$pin ne $reference} {
+            error "outputs_from_reference: $scene: two reference pins, $reference and $pin"
+        }
+        dict lappend delays [list $clock $side $value] $port
+    }
+    if {![dict size $delays]} {
+        error "outputs_from_reference: $scene: no output delay with a reference pin"
+    }
+    with_output_to_variable text { report_arrival -scene $scene -digits 6 [get_pins $reference] }
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "outputs_from_reference: $scene: no rising arrival at $reference"
+    }
+
+    # reconvergence credit of each output's worst hold path, as the signed line of its report
+    set credits {}
+    with_output_to_variable text {
+        report_checks -path_delay min -to [all_outputs] -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+            -format full_clock_expanded -digits 6
+    }
+    foreach path [lrange [split [string map [list "Startpoint:" \x01] $text] \x01] 1 end] {
+        if {![regexp -line {^Endpoint: (\S+) \(output port} $path -> port]} continue
+        if {![regexp -line {^\s*(-?[\d.]+)\s+-?[\d.]+\s+clock reconvergence pessimism} $path -> credit]} {
+            error "outputs_from_reference: $scene: no reconvergence line on the hold path to $port"
+        }
+        dict set credits $port $credit
+    }
+
+    dict for {key ports} $delays {
+        lassign $key clock side value
+        foreach port $ports {
+            set credit [expr {$side eq "min" && [dict exists $credits $port] ? [dict get $credits $port] : 0.0}]
+            set shift [expr {$side eq "min" ? $late - $early + $credit : $early - $late}]
+            unset_output_delay -$side -clock $clock [get_ports $port]
+            set_output_delay -$side -clock $clock -reference_pin [get_pins $reference] [expr {$value + $shift}] \
+                [get_ports $port]
+        }
+    }
+    puts "modes: $scene outputs timed from $reference at $early ns for hold and $late ns for setup"
 }
 
 # Every stage after placement times two modes at two corners, so that repair sees setup at the slow
@@ -29,8 +106,8 @@ proc load_scenes {stage} {
     }
     read_modes
     dict for {mode sdc} $sdc_files {
-        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+        define_scene ${mode}_slow -mode ${mode}_slow -liberty $slow_libs
+        define_scene ${mode}_fast -mode ${mode}_fast -liberty $fast_libs
     }
     set_scene func_slow
     set_rc_corners
@@ -101,6 +178,17 @@ proc read_extracted {spef} {
 proc read_modes_on_tree {} {
     set ::clock_tree_built 1
     read_modes
+}
+
+# Hold at the input ports is left to the ECO, on the extraction of the routes: on placement estimates the
+# repair after the tree put delay cells at 155 input ports, where the routed block of release 1.3 had
+# 0.113 ns in hand (run record Area at the port hold repair).
+proc input_hold_on_routes {} {
+    foreach scene {func_slow func_fast shift_slow shift_fast} {
+        set_mode $scene
+        set_false_path -hold -from [all_inputs -no_clocks]
+    }
+    set_mode func_slow
 }
 
 proc report_stage {stage} {

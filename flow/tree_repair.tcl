@@ -5,6 +5,7 @@ set clock_tree_built 1
 load_scenes 7_clock_tree
 estimate_parasitics -placement
 read_modes_on_tree
+input_hold_on_routes
 
 # limits behind the tree, then setup at the slow corner and hold at both, in both modes
 repair_after_tree
