@@ -65,7 +65,7 @@ $(KEYS)/2_scan_swap.key: $(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_C
 $(KEYS)/3_power_grid.key: $(FLOW_DIR)/2_scan_swap.odb flow/power_grid.tcl $(FLOW_COMMON) $(SDC_FUNC)
 $(KEYS)/4_global_place.key: $(FLOW_DIR)/3_power_grid.odb flow/global_place.tcl $(FLOW_COMMON) $(SDC_FUNC)
 $(KEYS)/5_scan_stitch.key: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON) $(SDC_FUNC)
-$(KEYS)/6_placed.key: $(FLOW_DIR)/5_scan_stitch.odb flow/placed.tcl $(FLOW_COMMON) $(SDC_FUNC)
+$(KEYS)/6_placed.key: $(FLOW_DIR)/5_scan_stitch.odb flow/placed.tcl flow/spares.tcl $(FLOW_COMMON) $(SDC_FUNC)
 
 $(KEYS)/7_clock_tree.key: $(PLACED).odb flow/clock_tree.tcl $(ROUTE_COMMON) $(SDC_MODES) $(MEMORY_LIBS)
 $(KEYS)/8_tree_repair.key: $(FLOW_DIR)/7_clock_tree.odb flow/tree_repair.tcl $(ROUTE_COMMON) $(SDC_MODES)

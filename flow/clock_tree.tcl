@@ -32,7 +32,7 @@ puts "clock tree: [llength $memory_clock_pins] memory clock pins wait for the tr
 # while the tree is built.
 set clock_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match ${spare_prefix}* [$inst getName]]} continue
     set sum_x 0.0
     set sum_y 0.0
     set loads 0

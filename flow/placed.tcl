@@ -213,6 +213,8 @@ foreach memory $memories {
 }
 puts "placed: $merged memory tie cells merged into their neighbours"
 
+source [file dirname [info script]]/spares.tcl
+
 detailed_placement
 check_placement -verbose
 

@@ -61,6 +61,21 @@ set macro_strap_offset 4.0
 set place_density 0.60
 set thread_count 8
 
+# spare cells
+# A cluster holds the functions that a metal-only change would need, the common gates at two drives,
+# with two scan flops and a clock gate of the kinds the design uses (run record Spare cells).
+set spare_prefix spare_
+set spare_cluster {
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_8
+    sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nand2_2 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nor2_2
+    sg13g2_and2_1 sg13g2_or2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 sg13g2_nand3_1 sg13g2_nor3_1
+    sg13g2_xor2_1 sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_mux2_1
+    sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_slgcp_1
+}
+set spare_pitch {400.0 300.0}
+# farthest register from a cluster, along x and y, in um
+set spare_reach 350.0
+
 # scan
 set scan_chains 8
 set reset_synchronizer u_reset_sync

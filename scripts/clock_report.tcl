@@ -36,7 +36,7 @@ proc driver_of {net} {
     }
     return ""
 }
-proc is_flop {inst} { expr {[$inst findITerm SCD] ne "NULL"} }
+proc is_flop {inst} { expr {[$inst findITerm SCD] ne "NULL" && ![string match ${::spare_prefix}* [$inst getName]]} }
 proc is_buffer {inst} { regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName] }
 
 # registers behind each clock gate, through the tree's buffers
@@ -101,7 +101,7 @@ foreach bterm [$block getBTerms] {
 }
 set gate_spread {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match ${spare_prefix}* [$inst getName]]} continue
     set loads [clock_loads [[$inst findITerm GCLK] getNet]]
     if {![llength $loads]} continue
     set sum_x 0.0

@@ -1,3 +1,4 @@
+source flow/settings.tcl
 set limit 0.90
 set netlist $::env(MEASURE_NETLIST)
 set top $::env(MEASURE_TOP)
@@ -67,12 +68,17 @@ proc trace {net} {
 # flops
 set total 0
 set gated 0
+set spares 0
 set ungated [dict create]
 set strays [dict create]
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set ref [get_property $cell ref_name]
     if {[string match sg13g2_slgcp_* $ref] || [string match RM_IHPSG13_* $ref]} continue
+    if {[string match ${spare_prefix}* [get_full_name $cell]]} {
+        incr spares
+        continue
+    }
     incr total
     set net [get_nets -quiet -of_objects $pin]
     lassign [expr {$net eq "" ? {undriven 0} : [trace $net]}] origin behind_gate
@@ -98,6 +104,8 @@ if {$total == 0} {
 # report
 set share [expr {double($gated) / $total}]
 puts [format "gated share: %d of %d flops (%.1f%%) behind clock gates, netlist %s" $gated $total [expr {100 * $share}] $netlist]
+puts [format "spare flops: %d, unclocked and left out; counted as ungated they would make the share %.1f%%" $spares \
+    [expr {100.0 * $gated / ($total + $spares)}]]
 puts "ungated flops by unit:"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $ungated] {
     puts [format "    %-28s %5d" $unit $count]

@@ -1,3 +1,4 @@
+source flow/settings.tcl
 set def $::env(MEASURE_DEF)
 set spef $::env(MEASURE_SPEF)
 set dump $::env(MEASURE_VCD_WORKLOAD)
@@ -121,10 +122,14 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getName]
     set name [plain [$inst getName]]
-    if {[$master getType] eq "CORE_SPACER" || [regexp {^sg13g2_(fill|decap)_} $type]} continue
+    if {[regexp {^sg13g2_fill_} $type]} continue
     if {[$master isBlock]} {
         set class "macro $name"
         lappend macros $name
+    } elseif {[string match ${spare_prefix}* $name]} {
+        set class "spare cells"
+    } elseif {[regexp {^sg13g2_decap_} $type]} {
+        set class "decap cells"
     } elseif {[dict exists $clock_cells $name]} {
         set class [expr {[dict get $clock_cells $name] eq "gate" ? "clock gates" : "clock tree buffers and inverters"}]
     } elseif {[regexp {^sg13g2_s?df} $type]} {

@@ -18,6 +18,8 @@ CLASSES = [
     "repair buffers",
     "hold buffers",
     "reset tree",
+    "spare cells",
+    "decap cells",
     "tie cells",
 ]
 SHORT = {
