@@ -159,14 +159,55 @@ proc route_again {before tag} {
     }
 }
 
+# Plain fill makes way for the repair. The decap cells stay in place, so that no routed wire meets their
+# Metal1, and one that a new or changed cell would stand on is taken out and logged.
+proc remove_fill {} {
+    global fill_cells
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+proc clear_decaps {before tag} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_decap_* $master] || [string match sg13g2_fill_* $master]} continue
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [$inst getLocation]
+                && [lindex [dict get $before $name] 1] eq $master} continue
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} continue
+        foreach cell [dict get $rows [$box yMin]] {
+            lassign $cell x0 x1 name
+            if {$x0 < [$box xMax] && [$box xMin] < $x1} {
+                puts "eco: $tag: decap cell [$inst getName] makes way for $name"
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    puts "eco: $tag: $removed decap cells taken out"
+}
+
 # repair on extracted wires
 # The limits keep their margins here too: sign-off's extraction reads long nets slower still.
 set before [snapshot]
-remove_fillers
+remove_fill
 global_route -start_incremental
 lassign [size_leaves larger $clock_leaf_slew {{} {}}] enlarged held
 puts "eco: [dict size $enlarged] leaf buffers made larger for the slew at their clock pins, [llength $held] held by the balance or the largest size: $held"
 repair_after_tree
+clear_decaps $before repair
 hold_clock_cells FIRM
 detailed_placement
 hold_clock_cells PLACED
@@ -182,6 +223,7 @@ puts "eco: port reference [port_reference]"
 set before [snapshot]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+clear_decaps $before hold
 hold_clock_cells FIRM
 detailed_placement
 hold_clock_cells PLACED
