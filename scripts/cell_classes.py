@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Standard-cell area by class from a placed or routed DEF, and hold cells by what they delay from its netlist.
 
-usage: cell_classes.py CELL_LEF DEF NETLIST [SPARE_PREFIX]
+usage: cell_classes.py CELL_LEF DEF NETLIST [--spare-prefix PREFIX] [--limit UM2]
 """
+import argparse
 import collections
 import re
 import sys
@@ -153,27 +154,32 @@ def what_it_delays(masters, drivers, loads, outputs, inputs, ports, cell):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        fail(__doc__.strip().splitlines()[-1])
-    sizes = read_sizes(sys.argv[1])
-    spare_prefix = sys.argv[4] if len(sys.argv) == 5 else "spare_"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("lef")
+    parser.add_argument("def_path")
+    parser.add_argument("netlist")
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--limit", type=float, help="fails above this area, spares, decap cells and fill apart")
+    args = parser.parse_args()
+    sizes = read_sizes(args.lef)
+    spare_prefix = args.spare_prefix
     area = collections.defaultdict(float)
     count = collections.Counter()
-    for name, master in read_components(sys.argv[2]):
+    for name, master in read_components(args.def_path):
         if master not in sizes:
             continue
         label = area_class(name, master, spare_prefix)
         area[label] += sizes[master]
         count[label] += 1
     apart = ("spare cells", "decap cells", "fill")
-    print(f"standard-cell area of {sys.argv[2]}")
+    print(f"standard-cell area of {args.def_path}")
     for label in sorted(area, key=lambda key: (key in apart, key)):
         print(f"    {label:24s} {count[label]:7d} cells {area[label]:12.1f} um2")
     standard = sum(value for label, value in area.items() if label not in apart)
     print(f"    {'total, spares, decaps and fill apart':24s} {sum(count[l] for l in count if l not in apart):7d} cells "
           f"{standard:12.1f} um2")
 
-    masters, drivers, loads, outputs, inputs, ports = read_netlist(sys.argv[3])
+    masters, drivers, loads, outputs, inputs, ports = read_netlist(args.netlist)
     kinds = collections.Counter()
     kind_area = collections.defaultdict(float)
     for cell, master in masters.items():
@@ -185,11 +191,18 @@ def main():
         kinds[key] += 1
         kind_area[key] += sizes.get(master, 0.0)
     if not kinds:
-        fail(f"no hold or delay cells in {sys.argv[3]}")
-    print(f"hold and delay cells of {sys.argv[3]}, by where their path starts and what they delay")
+        fail(f"no hold or delay cells in {args.netlist}")
+    print(f"hold and delay cells of {args.netlist}, by where their path starts and what they delay")
     for key, number in sorted(kinds.items(), key=lambda item: -item[1]):
         print(f"    {key[0]:18s} {key[1]:40s} {number:6d} cells {kind_area[key]:10.1f} um2")
     print(f"    {'all':59s} {sum(kinds.values()):6d} cells {sum(kind_area.values()):10.1f} um2")
+
+    if args.limit is not None:
+        verdict = "PASS" if standard <= args.limit else "FAIL"
+        print(f"{verdict} cell_area: {standard:,.1f} um2 of standard cells, spares, decap cells and fill apart, "
+              f"{'within' if verdict == 'PASS' else 'over'} the limit of {args.limit:,.0f} um2")
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

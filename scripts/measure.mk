@@ -22,7 +22,7 @@ KIT_LEFS := $(addprefix $(KIT_VIEWS)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
 TYPICAL_LIBS := $(KIT_VIEWS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(filter %_typ_1p20V_25C.lib,$(MEMORY_LIBS))
 BENCH_FILES := tb/fbd_tb_pkg.sv tb/fbd_axi_memory.sv tb/pierrot_fbd_tb.sv
 MEASURE_CHECKS := gated-share scan-shift xprop ir-sources power-ratio power-breakdown reset-timing reset-xinject crosstalk \
-    grid-em lane-proof
+    grid-em lane-proof cell-area
 
 .PHONY: measure measure-bad-inputs $(MEASURE_CHECKS)
 
@@ -46,6 +46,16 @@ gated-share: $(TYPICAL_LIBS)
 	@MEASURE_NETLIST=$(MEASURE_NETLIST) MEASURE_TOP=$(TOP) MEASURE_LIBS="$(TYPICAL_LIBS)" \
 	    $(NETLIST_QUERY) scripts/gated_share.tcl > $(MEASURE_LOGS)/gated_share.log 2>&1; \
 	    $(call verdict,gated_share,$(MEASURE_LOGS)/gated_share.log)
+
+# standard-cell area, spares, decap cells and fill apart, against release 1.1's
+CELL_AREA_LIMIT := 799376
+CELL_AREA_SPARE_PREFIX ?= spare_
+cell-area:
+	@$(call need,cell_area,$(MEASURE_DEF) $(MEASURE_NETLIST))
+	@mkdir -p $(MEASURE_LOGS)
+	@python3 scripts/cell_classes.py $(KIT_VIEWS)/lef/sg13g2_stdcell.lef $(MEASURE_DEF) $(MEASURE_NETLIST) \
+	    --spare-prefix $(CELL_AREA_SPARE_PREFIX) --limit $(CELL_AREA_LIMIT) > $(MEASURE_LOGS)/cell_area.log 2>&1; \
+	    $(call verdict,cell_area,$(MEASURE_LOGS)/cell_area.log)
 
 # scan shift through every chain, at the lengths that stitching recorded
 scan-shift:
