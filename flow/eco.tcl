@@ -1,5 +1,6 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scenes.tcl
+source [file dirname [info script]]/extraction.tcl
 source [file dirname [info script]]/clock_taps.tcl
 
 set clock_tree_built 1
@@ -10,6 +11,7 @@ file mkdir $reports
 
 # timing on extracted wires
 set_extraction_rules_file $kit_platform/rcx_patterns.rules
+kit_cut_resistances
 extract_parasitics
 write_spef $build/13_eco_before.spef
 read_extracted $build/13_eco_before.spef
