@@ -73,8 +73,8 @@ $(KEYS)/9_global_route.key: $(FLOW_DIR)/8_tree_repair.odb flow/global_route.tcl 
 $(KEYS)/10_antennas.key: $(FLOW_DIR)/9_global_route.odb flow/antennas.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/11_fill.key: $(FLOW_DIR)/10_antennas.odb flow/fill.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/12_detailed_route.key: $(FLOW_DIR)/11_fill.odb flow/detailed_route.tcl $(ROUTE_COMMON) $(SDC_MODES)
-$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC_MODES)
-$(KEYS)/14_final.key: $(FLOW_DIR)/13_eco.odb flow/final.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl flow/extraction.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/14_final.key: $(FLOW_DIR)/13_eco.odb flow/final.tcl flow/extraction.tcl $(ROUTE_COMMON) $(SDC_MODES)
 
 $(FLOW_DIR)/%.odb: $(KEYS)/%.key
 	@mkdir -p $(FLOW_DIR)
@@ -265,6 +265,16 @@ views: $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds $(FINAL)_max.spef $(MEM
 .PHONY: pin-table
 pin-table:
 	python3 scripts/pin_table.py $(BLOCK_VIEWS)/$(TOP).lef doc/pin_table.rst
+
+# tables of the spare cells for the integration notes, and the map of the spare and decap cells, from the final DEF
+SPARE_RUN ?= unnamed
+.PHONY: spare-table spare-picture
+spare-table: $(FINAL).def
+	python3 scripts/spare_table.py $(FINAL).def "$(SPARE_RUN)" doc/spare_cells.rst
+
+spare-picture: $(FINAL).def
+	python3 scripts/cell_map.py $(FINAL).def $(FINAL)_spares.png spare_ $(addprefix $(KIT_VIEWS)/lef/,sg13g2_stdcell.lef \
+	    RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 
 # size and pins of the release that the SoC floorplan holds, which make views-check holds later LEF abstracts to
 # The reference is renewed only from the LEF of a release that the floorplan takes, named in PIN_REFERENCE_RELEASE,
