@@ -204,7 +204,12 @@ if {![regexp {"Total": \{[^\}]*"total": ([-+0-9.eE]+)} $report -> whole]} {
 set whole [expr {1e3 * $whole}]
 
 # flop clock pins: each flop's internal power with only its clock pin switching
-set flop_cells [get_cells -filter "ref_name =~ sg13g2_sdf*" *]
+set flop_cells {}
+foreach cell [get_cells -filter "ref_name =~ sg13g2_sdf*" *] {
+    if {![string match ${spare_prefix}* [get_full_name $cell]]} {
+        lappend flop_cells $cell
+    }
+}
 if {[llength $flop_cells] != [llength $flops]} {
     fail "[llength $flop_cells] scan flops in the timer, [llength $flops] flops in the layout"
 }

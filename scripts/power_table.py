@@ -148,7 +148,7 @@ def main():
     out += ["By class", "~~~~~~~~", "", table(header, rows)]
 
     # by unit
-    columns = [kind for kind in CLASSES if kind not in ("reset tree", "tie cells")]
+    columns = [kind for kind in CLASSES if kind not in ("reset tree", "tie cells", "spare cells", "decap cells")]
     header = ["unit"] + [SHORT[kind] for kind in columns] + ["total mW", "memories mW"]
     if before:
         header += [f"{before[1]} mW"]
