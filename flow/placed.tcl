@@ -135,10 +135,15 @@ set_dont_touch [get_nets [lmap net $branch_nets {$net getName}]]
 
 # spacing of the long reset nets
 # The nets between the reset buffers run hundreds of microns beside switching signals, and coupling on
-# them could pulse the clear pins. They are routed at twice the spacing; the last nets to the clear
-# pins are short.
+# them could pulse the clear pins. They are routed at twice the spacing. Most last nets to the clear
+# pins are short; one whose pins span more than reset_net_reach um takes the rule too, and an
+# eight-drive driver: on run spare-final a four-drive net of 740 um coupled 0.211 of the supply into a
+# clear pin (run record Release 1.4).
+set reset_net_reach 300.0
+set strong_driver [[ord::get_db] findMaster sg13g2_buf_8]
 create_ndr -name reset_spacing -spacing *2
 set spaced 0
+set long_nets 0
 foreach net $branch_nets {
     set clear_pins [lmap iterm [$net getITerms] {
         expr {[[$iterm getMTerm] getName] eq "RESET_B" ? $iterm : [continue]}
@@ -146,9 +151,30 @@ foreach net $branch_nets {
     if {[llength $clear_pins] == 0} {
         assign_ndr -ndr reset_spacing -net [$net getName]
         incr spaced
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    if {$span > $reset_net_reach} {
+        assign_ndr -ndr reset_spacing -net [$net getName]
+        set driver [driver_of $net]
+        if {[[$driver getMaster] getWidth] < [$strong_driver getWidth]} {
+            $driver setDoNotTouch 0
+            $driver swapMaster $strong_driver
+            $driver setDoNotTouch 1
+        }
+        incr spaced
+        incr long_nets
     }
 }
-puts "placed: $spaced reset nets at twice the spacing"
+puts "placed: $spaced reset nets at twice the spacing, $long_nets of them to clear pins over $reset_net_reach um"
 
 # port buffers
 # buffer_ports leaves out the inputs under case analysis, which get theirs by hand.
