@@ -16,6 +16,9 @@ DR-19 to DR-21 come from the reviews of the two clock gating changes of
 release 1.2, each read against the specification and the change alone.
 DR-22 and DR-23 come from the causes of the clock network's two misses on the
 layout of release 1.2 (run record Clock network causes on release 1.2).
+DR-24 to DR-31 come from a reading of the plan for the spare cells, the decap
+cells and the metal-only ECO stage of release 1.4 against the specification
+and the integration notes, before the layout runs.
 Severity S is serious and M minor. The fixes are part of the
 specification.
 
@@ -281,6 +284,73 @@ specification.
        place, and hold is repaired again on the extraction of the ECO's
        routes with the constraints read on it.
      - ``make clock-report`` and sign-off ``slack`` on run ``clock-long``
+   * - DR-24
+     - S
+     - The decap cells are spacer cells like fill, so the ECO's removal of
+       fill before its repair took every decap cell with it, and its fill
+       after routing put back plain fill only. A decap placed back after
+       routing would meet the routes' Metal1.
+     - The ECO removes plain fill by name, keeps the decap cells fixed, and
+       takes out and logs only a decap cell that a new or changed cell would
+       stand on.
+     - the decap count of the fill stage against the final DEF, and sign-off
+       ``routing`` and ``drc`` on run ``spare-final``
+   * - DR-25
+     - S
+     - A spare flop with its clear tied low cannot serve as a register
+       without a clear, the kind that holds 2,231 of the design's registers,
+       and a cleared use adds a ninth load to a reset net: on run
+       ``clock-long`` 7,885 of the 7,932 clear pins sit on nets that hold
+       eight.
+     - The spare flops' clears are tied high on a tie cell of the cluster. A
+       cleared use moves one clear pin of a full reset net behind a spare
+       buffer that then drives both.
+     - the metal-only ECO trial, with sign-off ``electrical`` and ``slack``
+   * - DR-26
+     - S
+     - A used spare flop needs a clock leaf with a free load of its branch,
+       and on run ``clock-long`` 5,416 register clock pins sit on leaves
+       that drive eight.
+     - The integration notes list, for each cluster, the nearest clock leaf
+       and reset buffer with a free load, generated from the final DEF.
+     - ``scripts/spare_table.py`` on run ``spare-final``, and the trial
+   * - DR-27
+     - S
+     - Spare flops with their clock tied low could fail sign-off's
+       ``constrained``, ``structure`` and equivalence checks.
+     - None in the plan; the checks are run with the spares in.
+     - sign-off ``constrained`` on run ``spare-reference``, and the whole
+       sign-off of run ``spare-final``
+   * - DR-28
+     - S
+     - The base-layer XOR was defined as every layer below Metal1, which
+       IHP's layer numbers do not order, and on the router's GDS, which holds
+       no front-end shape, it would always come out empty.
+     - The XOR takes the merged GDS and classifies the layers by name, and
+       lists what it compares. Sign-off's ``frozen`` check with
+       ``base_layers`` judges the trial as well.
+     - ``make base-layers-bad-inputs`` and the trial's sign-off run
+   * - DR-29
+     - M
+     - Sign-off's cell area counts the spares, so the area target could not
+       be read from it.
+     - The area target is judged on ``scripts/cell_classes.py``'s total with
+       spares, decap cells and fill apart, beside sign-off's figure.
+     - ``scripts/cell_classes.py`` on run ``spare-final``
+   * - DR-30
+     - M
+     - Output delays fixed at a constraint read could drift from sign-off's
+       reference as later changes move the clock arrivals.
+     - The constraints are read again after every change of the tree and
+       on every extraction, and each read moves the delays anew.
+     - the release record's table of both timers' reference pins and worst
+       output hold on the release layout
+   * - DR-31
+     - M
+     - Ties filled to the fanout limit leave no pin to tie the inputs of a
+       gate that a change frees.
+     - A tie cell of a cluster drives six inputs.
+     - the metal-only ECO trial
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full

@@ -70,3 +70,10 @@ clock-split,2026-12-21,4c24aa2,stopped,,,,,,,,"working tree: a repeater halfway 
 clock-long,2026-12-21,0b7cd7d,sign-off,0.762,0.000,0.090,396,0,800341,38253,"clock nets spanning over 600 um take the spacing rule and a sixteen-drive driver (28 nets, 9 drivers), leaf aim 0.14 ns, ECO limit 0.18 ns; crosstalk passed (0.153 on a reset net, 0.149 on a clock net); spread 0.215 ns; memories 0.546 to 0.557 ns ahead; 32.793 mW, 53.397 mW in all; no clock net above the leaves routed again in the ECO; area 965 um2 over release 1.1 (signoff/pending); make signoff with --record on 0b7cd7d: SIGNOFF PASS 29 passed, power 40.23 mW, every own measurement passed, 806 views agree, EQUIVALENT; the layout of release 1.3"
 clock-aim015,2026-12-21,0b7cd7d,routed,,,,456,0,799524,38243,"working tree: clock-long with a tree stage leaf aim of 0.15 ns (783 smaller); spread 0.285 ns; ECO enlarged one leaf; not taken"
 release-1.3,2026-12-21,b0f0800,signed off,0.762,0.000,0.090,396,0,800341,38253,"tag v1.3; fresh clone beside the locked limits and empty build; signoff lock passed; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS 30 passed (lock and record), exit 0; same layout as clock-long byte for byte; every own check passed (crosstalk 0.153, spread 0.215 ns); 806 views agree; EQUIVALENT; 66 minutes; make drc-extra on the same GDS passed"
+spare-ideal-edge,2026-12-22,b9e1869,routed,,,,,0,800031,37816,"working tree: 40 spare clusters (1,400 cells, 18,725 um2) placed before the tree; output delays set against the ideal clock edge, moved by the reference pin's arrival; input hold left to the ECO; 11,009 decap cells of a placeholder 400 pF; the hold repair at global route padded every output path that met by 0.17 ns with 0.8 ns of delay cells: 654 cells (9,674 um2) at the output ports; area with spares, decaps and fill apart; not taken"
+spare-reference,2026-12-22,b9e1869,routed,0.789,0.000,0.077,,0,793463,37658,"working tree: output delays keep the reference pin, moved by its late-to-early gap and the reconvergence credit; no hold cell at an output port; 11,012 decap cells of a placeholder 400 pF; sign-off --only structure,constrained,equiv,electrical,slack,placement: constrained, electrical, slack and placement passed, structure and equiv stopped on a tie net named as its tie cell (renamed in spare-final); not taken"
+spare-decap,2026-12-22,b9e1869,final,,,,276,0,792621,37554,"working tree: spare-reference with 46,740 decap cells of 1.55 nF from the sizing estimate, all within 45 um of a switching cell; detailed routing clean in 2 minutes; the flow's own timing: setup +0.93 ns, hold +0.02 ns; superseded by spare-final, which renames the spares' tie nets"
+spare-ties,2026-12-22,9593baa,sign-off,0.780,0.000,-0.009,278,0,811345,38954,"spare-decap with the spares' tie nets named apart from their cells (sign-off's netlist reader refused a net named as a cell); rebuilt from stage 7 byte for byte; make signoff with --record: SIGNOFF FAIL, 28 passed, slack failed on two scan paths of the tile buffer at the fast corner (-0.009 ns, +0.081 ns in the flow), whose capture clock passes a 1.6 mm clock net with 74 vias that the flow extracted at 2 ohms a via where sign-off takes the kit's 20; power 39.69 mW; area with spares 811,345 um2 (792,621 um2 without spares, decaps and fill); stopped during the measurements; not taken"
+spare-final,2026-12-22,e81e97f,sign-off,0.788,0.000,0.023,278,0,811255,38915,"spare-ties with the ECO and the final stage extracting at the kit's cut resistances: 50 new cells in the ECO's repair, 14 in its hold repair; make signoff with --record: SIGNOFF PASS, 29 passed, power 39.70 mW; crosstalk failed on a reset net to clear pins, 740 um from a four-drive buffer (0.211 of the supply at the fast corner), and the power breakdown's own flop count took in the spare flops (fixed in cadadf1, 32.208 mW); stopped before the views; not taken"
+spare-drivers,2026-12-22,df0e58a,final,0.768,0.000,0.029,,0,,,"working tree: spare-reset's routed block with the ECO giving a sixteen-drive driver to clock nets routed over 600 um (4 nets); sign-off --only slack,electrical failed electrical: a memory read data net routed again by the ECO loaded A_DOUT[45] with 110.8 fF against 64; the failing branch net of spare-reset already had a sixteen-drive driver; not taken"
+spare-vias,2026-12-22,df0e58a,final,,,,,0,801279,,"working tree: spare-reset with the estimates of every stage from the clock tree on taking the kit's cut resistances, so that the tree is balanced on the vias that extraction sees; register clock spread 0.324 ns at the slow corner (spare-reset 0.363), memories 0.466 to 0.489 ns ahead; standard-cell area 801,279 um2 with spares, decaps and fill apart, over the target; crosstalk and sign-off not run; not taken"
