@@ -235,6 +235,7 @@ function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(FUNCTION_OUT)
 
 include scripts/measure.mk
+include flow/metal_eco.mk
 
 # views of the block for the SoC
 # Each mode and corner is timed in a session of its own, with that corner's parasitics: maximum RC at the

@@ -61,8 +61,9 @@ set markers [router_markers $reports/13_eco_drc_before.rpt]
 puts "eco: [misses] missed checks, [limit_violators] limit violations, $markers router markers before"
 puts "eco: port reference [port_reference]"
 
-# The clock network stays as the tree stage routed it: its cells are held in place, and a net above the
-# leaves is routed again only where a leaf was made larger, which the log names.
+# The clock cells are held in place while the new cells are legalized. The repair itself may still move
+# or resize one, and each net above the leaves that is routed again is named in the log (nine on run
+# spare-reset).
 set clock_nets [clock_nets_above_leaves]
 set clock_cells [clock_cells]
 proc hold_clock_cells {status} {
