@@ -1,6 +1,110 @@
 Pierrot-FBD release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 keeps the outline, pins and RTL of release 1.3, so it drops into
+the SoC floorplan in its place, and prepares the block for a change in metal
+only. Its base layers hold 40 clusters of spare cells within 350 um of every
+register (run record Spare cells), and 1.55 nF of decap cells, placed before
+detailed routing beside the cells that switch most, from an estimate of the
+charge drawn at the rising clock edge (run record Decoupling cells). The
+flow's metal-only ECO stage maps a gate-level change onto the spares and
+routes only the changed nets, and its own check compares every layer under
+Metal1 with the base by XOR (Pierrot-FBD metal-only ECO). Its trial on the
+release layout, one flop and two gates on the command stream's ready, passed
+sign-off's DRC, LVS, slack, electrical and frozen checks and the equivalence
+proof against the changed RTL; it was not released (run record Metal-only
+ECO trial). The standard-cell area is back under release 1.1's: the flow
+times the output ports against the reference pin's early arrival on hold, as
+sign-off does, repairs hold at the input ports on the routed wires alone,
+and extracts with the kit's via resistances (run record Area at the port
+hold repair).
+
+The layout is that of run ``spare-reset``. Its whole sign-off run (``make
+signoff`` with ``--record`` on commit df0e58a) ended in ``SIGNOFF PASS
+pierrot_fbd: 29 passed``. Two own measurements fail and stand in
+``signoff/pending``: ``make crosstalk``, on two clock nets (0.248 and 0.217
+of the supply against 0.2), and the register clock spread of ``make
+clock-report``, 0.363 ns against 0.25 ns. Both came with the new placement
+that the spares and decap cells bring, and the attempts made on them are in
+the run record Release 1.4.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - release 1.3
+     - release 1.4
+   * - spare cells
+     - none
+     - 1,400 in 40 clusters, 18,725 um2
+   * - decap cells
+     - none
+     - 46,853, 1.55 nF, 560,381 um2
+   * - standard-cell area, spares, decap cells and fill apart
+     - 800,341 um2 (target 799,376 um2 missed)
+     - 794,116 um2
+   * - sign-off's cell area, spares in
+     - 800,341 um2
+     - 812,840 um2
+   * - hold cells before the output ports
+     - 297
+     - 1
+   * - delay cells after the input ports
+     - 199
+     - 209, all placed by the ECO on the routed wires
+   * - placed cells, spares in
+     - 38,253
+     - 39,238
+   * - setup slack, slow corner
+     - +0.762 ns
+     - +0.770 ns
+   * - hold slack, fast corner
+     - +0.090 ns
+     - +0.026 ns
+   * - sign-off's ``power`` figure
+     - 40.23 mW
+     - 39.98 mW
+   * - standard cells and clock network, full load (typical corner)
+     - 32.793 mW
+     - 32.552 mW, the decap cells' 0.035 mW of leakage in
+   * - whole block with memories, full load
+     - 53.397 mW
+     - 53.156 mW
+   * - idle and quarter tile rate, share of full load
+     - 5.1%, 36.7%
+     - 4.8%, 36.4%
+   * - ``make crosstalk``, worst simulated net
+     - 0.153 of the supply, a reset net
+     - 0.248, a clock net (failed)
+   * - register clock spread, slow corner
+     - 0.215 ns
+     - 0.363 ns (target 0.25 ns missed)
+   * - memories ahead of the register mean, slow corner
+     - 0.546 to 0.557 ns
+     - 0.415 to 0.507 ns
+   * - static IR drop, VDD and VSS
+     - 0.075%, 0.088%
+     - 0.084%, 0.070%
+   * - signal wire
+     - 3,219,810 um
+     - 3,142,335 um
+   * - die and pins
+     - 2,405.28 x 1,209.60 um, 380 pins
+     - the same
+
+The RTL, the constraints and the testbench did not change. The placed stage
+adds the spare cells and gives long reset nets to clear pins the spacing
+rule, the fill stage places the decap cells, every stage from the clock tree
+on times each corner in a mode of its own, and the ECO and final stage
+extract with the kit's via resistances.
+
 Release 1.3
 -----------
 

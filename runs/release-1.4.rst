@@ -50,3 +50,72 @@ four-drive buffer to eight clear pins of ``u_raster.g_capture[1]``, coupled
 0.211 of the supply into a clear pin at the fast corner. The placed stage now
 gives the spacing rule and an eight-drive driver to the eight nets to clear
 pins whose pins span more than 300 um.
+
+Misses
+------
+
+The whole sign-off run of ``spare-reset`` (``make signoff`` with
+``--record`` on commit df0e58a) ended in ``SIGNOFF PASS pierrot_fbd: 29
+passed``, and every own measurement passed but one::
+
+    FAIL crosstalk: clknet_leaf_2__00530_, fast corner, victim high: 0.217 of the supply at
+        u_lane[2].payload_high[99]$_DFF_P_/CLK, 3 of 8 receiving pins above 0.2
+    FAIL crosstalk: clknet_0__00510_, fast corner, victim high: 0.248 of the supply at
+        clkbuf_2_0__f__00510_/A, 2 of 5 receiving pins above 0.2
+    measurements failed: crosstalk
+
+``clknet_0__00510_`` is a branch net routed 1.16 mm, 897 um of it on Metal5,
+at twice the spacing from a sixteen-drive driver, and 71 fF of its coupling
+is to other clock nets beside it. ``clknet_leaf_2__00530_`` is a leaf routed
+653 um from an eight-drive driver, although its pins span less than the
+600 um reach that would have given it a sixteen-drive one. The clock report
+gives a register spread of 0.363 ns at the slow corner, against the
+project's 0.25 ns::
+
+    group              pins      min     mean      max     skew  (ns, slow corner, stage 14_final)
+    memories              6    1.749    1.785    1.841    0.092
+    port registers      339    2.223    2.249    2.292    0.069
+    registers          7932    2.142    2.256    2.505    0.363
+
+The latest registers (``u_tile_buf.pin_addr``, 2.505 ns) hang on leaves of
+the tile buffer's branch, whose nets run over a millimetre with many vias.
+The tree stage balances on estimates with the platform's 2 ohms a via, while
+the extraction and sign-off take the kit's 20, so these branches come late.
+
+Two attempts were made, each a layout run judged on the failing measurement
+and sign-off's ``slack`` and ``electrical`` checks:
+
+* ``spare-drivers``: the ECO gave a sixteen-drive driver to each clock net
+  routed over 600 um (four nets). The leaf's driver was among them, but the
+  branch net already had the strongest driver, and sign-off's ``electrical``
+  check failed on a memory read data pin that the ECO's new routes loaded
+  with 110.8 fF against 64.
+* ``spare-vias``: every stage from the clock tree on estimated with the
+  kit's via resistances. The spread came to 0.324 ns, and the standard-cell
+  area to 801,279 um2, over its target.
+
+Neither was taken. Both rows stand in ``signoff/pending``. The next steps are
+a clock rule judged on the routed length with a repeater or wider spacing
+for branch nets, and a tree stage that estimates with the kit's vias and
+holds the area that the repairs then add.
+
+Rebuild of release 1.3
+----------------------
+
+Release 1.3 was built again from commit b0f0800 in a clone of its own, with
+``make gds`` and ``make views`` (run ``release-1.3-rebuild``), and compared
+with the build of its release run:
+
+=====================================  ==========================================
+output                                 against the release run of release 1.3
+=====================================  ==========================================
+synthesized netlist                    byte-equal
+placed netlist and DEF                 byte-equal
+final netlist, DEF and SPEF            byte-equal
+final GDS                              equal by ``strmcmp``
+views: LEF, netlist, Liberty models,   byte-equal
+SDC files
+views: GDS                             equal by ``strmcmp``
+views: SPEF at both corners            equal but for the ``*DATE`` line
+views: power table                     equal but for the run name
+=====================================  ==========================================
