@@ -174,8 +174,9 @@ spares that the edited netlist rewires, and refuses a cell whose master
 changes. The stage proves nothing about the logic: the changed netlist must be
 proved equivalent to the changed RTL, as ``make equivalence-final`` does for
 the final netlist. A used spare flop is not in a scan chain. Where the clock
-and reset leaves near the spares are full, as they are near the command
-parser, a new register's clock and clear come from the nearest net with room,
-which can lie hundreds of microns away. Sign-off's frozen check reads the
-base as a netlist, in which no net may have the name of a cell, so spare tie
-nets named after their tie cells stop it.
+and reset leaves near a spare are full, a new register's clock and clear come
+from the nearest net with room, which can lie hundreds of microns away: in the
+trial the clock came from a leaf 19 um from the spare flop on the release
+layout, and from one 644 um away on an earlier base. Sign-off's frozen check
+reads the base as a netlist, in which no net may have the name of a cell, so
+the spare tie nets carry names of their own (``spare_NN_tieMM_net``).
