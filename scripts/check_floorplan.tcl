@@ -336,6 +336,10 @@ set problems {}
 set scan_flops {}
 foreach inst $cells {
     set name [[$inst getMaster] getName]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        # the spare flops stay out of the chains on purpose
+        continue
+    }
     if {[$inst findITerm SCD] ne "NULL"} {
         lappend scan_flops $inst
     } elseif {[regexp {^sg13g2_(df|dlh|dll)} $name]} {
