@@ -127,4 +127,13 @@ Release 1.4): the equivalence proofs, where their outputs are unread; LVS and
 DRC; ``electrical``, where the ties stay under the fanout limit; the power
 checks, where their leakage counts and the power breakdown gives them a class
 of their own; the views; and the gated-flop share, which leaves the 80 spare
-flops out and prints the share that counting them would give.
+flops out and prints the share that counting them would give (99.1%, and
+98.1% with them, on ``spare-reset``).
+
+Four of the project's own checks counted the spare flops as faults of the
+design and were mended to keep them apart: the constraint check of ``make
+flow-ci`` (unclocked pins), the scan chain check of ``make check-floorplan``
+(flops on no chain), the views' read-back (its SDC items) and the power
+breakdown's flop count. The first three each have a bad input, a register of
+the design treated as a spare flop is, that must still fail them, and each
+was seen to fail it. The power breakdown's count has no bad input of its own.

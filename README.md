@@ -150,7 +150,7 @@ are in the release notes.
 | decap cells | the droop at the clock edge within 5% of the supply | 1.55 nF in 46,853 cells | fill stage |
 | idle power | at most 15% of full load | 4.8% | `make measure` |
 | quarter-rate power | at most 40% of full load | 36.4% | `make measure` |
-| gated flops | at least 90% | 99.1%, the 80 unclocked spare flops apart | `make measure` |
+| gated flops | at least 90% | 99.1% with the 80 unclocked spare flops apart, 98.1% with them counted as ungated | `make measure` |
 | DRC, LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 86.7% and 95% | sign-off `mutants` |
