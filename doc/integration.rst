@@ -33,7 +33,10 @@ spare flops, so the run of ``make signoff`` stopped before the clock report
 and the final equivalence check. The read-back was mended to leave the spare
 flops' pins out (commit f0e9990) and, run again on the same views, found all
 806 items in agreement. The release run of release 1.4 runs the whole of
-``make signoff`` again (run record Release 1.4).
+``make signoff`` again (run record Release 1.4). That run, ``release-1.4``
+from a fresh clone of commit 18e3f09, rebuilt the layout of spare-reset byte
+for byte and ended in ``SIGNOFF PASS pierrot_fbd: 30 passed`` with the
+release bars.
 
 Run ``spare-reset`` is run ``spare-final`` with one change in the placed
 stage. A reset net to clear pins whose pins span more than 300 um takes the

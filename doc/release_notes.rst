@@ -31,6 +31,12 @@ clock-report``, 0.363 ns against 0.25 ns. Both came with the new placement
 that the spares and decap cells bring, and the attempts made on them are in
 the run record Release 1.4.
 
+Release 1.4 is commit 18e3f09. Its release run, ``make signoff`` with
+``--release`` from a fresh clone beside the locked limits with an empty build
+folder, rebuilt the layout of spare-reset byte for byte and ended in
+``SIGNOFF PASS pierrot_fbd: 30 passed`` with the lock and record checks.
+Every own measurement but ``make crosstalk`` passed, the views were read back (806 items agree) and the final netlist was proved equal to the RTL (run record Release 1.4).
+
 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -51,6 +51,74 @@ four-drive buffer to eight clear pins of ``u_raster.g_capture[1]``, coupled
 gives the spacing rule and an eight-drive driver to the eight nets to clear
 pins whose pins span more than 300 um.
 
+Release run
+-----------
+
+Release 1.4 is commit 18e3f09. A fresh clone of it beside the locked limits,
+with an empty build folder, ran ``signoff lock`` (``LOCK PASS``) and then
+``make signoff SIGNOFF_FLAGS=--release VIEWS_RUN=release-1.4`` (run
+``release-1.4``) from 04:05 UTC on 2026-12-22. The flow rebuilt the layout of
+spare-reset byte for byte: the synthesized, placed and final netlists, the
+placed and final DEF, the final SPEF at both corners and both pictures are
+equal to those of spare-reset's build, and the GDS is equal by ``strmcmp``.
+Sign-off, with the lock and record checks, ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  slack        42 of 42 items passed, 264 s
+    PASS  power        3 of 3 items passed, 716 s
+    PASS  lvs          11 of 11 items passed, 1250 s
+    PASS  drc          3 of 3 items passed, 1536 s
+    PASS  ir           2 of 2 items passed, 1689 s
+    PASS  mutants      2 of 2 items passed, 1750 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS pierrot_fbd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those recorded on spare-reset in ``runs/signoff.csv``:
+setup +0.770 ns at the slow corner, hold +0.026 ns at the fast corner, power
+39.98 mW, sign-off's cell area 812,840 um2, 12,521 samples per 1,000 cycles.
+
+Every measurement that followed passed but the crosstalk check, as on
+spare-reset::
+
+    PASS antenna_strict: 31 rules, 0 markers on build/flow/14_final.gds
+    PASS gated_share: 99.1% of flops behind clock gates, limit 90%
+    PASS scan_shift: 8 chains, 7932 flops, 148 bits compared, 1009 shifts at 40 ns
+    PASS power_ratio: idle 4.8% and quarter 36.4% of workload standard-cell power
+    PASS power_breakdown: 32.552 mW in standard cells with the clock network, 53.156 mW in all
+    PASS reset_timing: worst slack 2.006 ns at the slow corner (max), 167 ports; ... the clear is at
+        every one of 5136 cleared registers at least 5.568 ns before edge E1 + 2
+    PASS reset_timing: worst slack 0.654 ns at the fast corner (min), ... at least 7.129 ns
+    PASS reset_xinject (netlist and RTL), PASS xprop (netlist and RTL), PASS ir_sources
+    FAIL crosstalk: clknet_leaf_2__00530_, fast corner, victim high: 0.217 of the supply at
+        u_lane[2].payload_high[99]$_DFF_P_/CLK, 3 of 8 receiving pins above 0.2
+    FAIL crosstalk: clknet_0__00510_, fast corner, victim high: 0.248 of the supply at
+        clkbuf_2_0__f__00510_/A, 2 of 5 receiving pins above 0.2
+    PASS grid_em: every branch of VDD and VSS within its LEF limit, highest 11.91% on Metal1 (VSS)
+    PASS lane_proof: 81 assertions proved by induction at depth 3 for every cycle after the reset, in 399 s
+    PASS cell_area: 794,115.7 um2 of standard cells, spares, decap cells and fill apart, within the
+        limit of 799,376 um2
+
+The views were written and read back (``806 items agree``, ``PASS
+views_check``), with the LEF's size and every pin equal to the pin reference
+of release 1.1. The clock report gives, at the slow corner, a register spread
+of 0.363 ns, port registers within 0.069 ns and the memories 0.415 to 0.507 ns
+ahead of the register mean; at the fast corner 0.216 ns, 0.049 ns and 0.161
+to 0.195 ns. The final netlist was proved equal to the RTL (``Verdict:
+EQUIVALENT``). ``make signoff`` ended with exit 2 at 05:25 UTC, 79 minutes
+after it started, on the crosstalk miss. The clone's work tree was unchanged
+by the run.
+
+The ``cell_area`` row of ``signoff/pending`` was removed after this run,
+whose ``make cell-area`` measured it closed. The ``crosstalk`` and
+``clock_spread`` rows stay.
+
+Two commits between the record run and the release mended own checks that
+counted the spare flops as faults: the views' read-back (f0e9990), which had
+stopped the record run, and the floorplan check's scan chains (18e3f09),
+which failed CI on e228d5e. ``.ci/run`` passed in a fresh clone of 18e3f09
+with an empty HOME (exit 0).
+
 Misses
 ------
 

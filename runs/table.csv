@@ -79,3 +79,4 @@ spare-drivers,2026-12-22,df0e58a,final,0.768,0.000,0.029,,0,,,"working tree: spa
 spare-vias,2026-12-22,df0e58a,final,,,,,0,801279,,"working tree: spare-reset with the estimates of every stage from the clock tree on taking the kit's cut resistances, so that the tree is balanced on the vias that extraction sees; register clock spread 0.324 ns at the slow corner (spare-reset 0.363), memories 0.466 to 0.489 ns ahead; standard-cell area 801,279 um2 with spares, decaps and fill apart, over the target; crosstalk and sign-off not run; not taken"
 spare-reset,2026-12-22,df0e58a,sign-off,0.770,0.000,0.026,323,0,812840,39238,"spare-final with the eight reset nets to clear pins whose pins span over 300 um at twice the spacing with an eight-drive driver; make signoff with --record: SIGNOFF PASS, 29 passed, power 39.98 mW; standard-cell area 794,116 um2 with spares, decaps and fill apart (make cell-area passed); 1 hold cell at the output ports, 209 input-port delay cells; crosstalk failed on two clock nets (0.248 on clknet_0__00510_, 0.217 on clknet_leaf_2__00530_) and the register clock spread is 0.363 ns, both in signoff/pending; 32.552 mW standard cells and clock, 53.156 mW in all; idle 4.8%, quarter 36.4%; the layout of release 1.4"
 release-1.3-rebuild,2026-12-22,b0f0800,views,0.762,0.000,0.090,396,0,800341,38253,"fresh clone of release 1.3's commit, make gds and make views: synthesized, placed and final netlists, DEF and SPEF byte-equal to release-1.3's build, GDS and views' GDS equal by strmcmp, views equal but for the SPEF date lines and the power table's run name"
+release-1.4,2026-12-22,18e3f09,signed off,0.770,0.000,0.026,323,0,812840,39238,"fresh clone beside the locked limits and empty build; signoff lock passed; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS 30 passed (lock and record); same layout as spare-reset byte for byte, GDS equal by strmcmp; every own measurement passed but crosstalk (0.248 and 0.217 on two clock nets), cell-area 794,116 um2 passed; make signoff exited non-zero on the crosstalk miss"

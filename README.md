@@ -55,12 +55,23 @@ Both misses came with the new placement that the spares and decaps bring.
 The attempts made on them and the next steps are in the run record Release
 1.4.
 
+Release 1.4 is commit 18e3f09. From a fresh clone of it, beside the locked
+limits, with an empty build folder, `make signoff` with `--release` (run
+`release-1.4`) rebuilt the layout of `spare-reset` byte for byte and ended in
+`SIGNOFF PASS pierrot_fbd: 30 passed` with the lock and record checks on
+2026-12-22. Every own measurement but `make crosstalk` passed, `make
+cell-area` among them, the views were read back (806 items agree), and the final netlist was proved
+equal to the RTL, so `make signoff` exited non-zero on
+the crosstalk miss (run record Release 1.4). `.ci/run` passed on the same
+commit in a fresh clone with an empty HOME.
+
 Release 1.3 was rebuilt from commit b0f0800 in this release's session, with
 its synthesized, placed and final netlists, DEF, SPEF and views equal to its
 release run, and its GDS equal by `strmcmp` (run record Release 1.4).
 
 | release | commit | layout run | release run |
 |---|---|---|---|
+| 1.4 | 18e3f09 | `spare-reset` | `release-1.4` |
 | 1.3 | b0f0800 | `clock-long` | `release-1.3` |
 | 1.2 | c73f39e | `power-final` | `release-1.2` |
 | 1.1 | 609661f | `route-closure` | `release-1.1` |
