@@ -91,22 +91,6 @@ route_globally
 # the limit. A net of the tree whose pins span more than the reach, a leaf's net too, takes the spacing
 # rule and a sixteen-drive driver, which halve its coupling and the resistance that holds it. Repeaters
 # halfway to the far pins instead put the branches they delayed 1.6 ns behind the rest (run clock-split).
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    list [$box xCenter] [$box yCenter]
-}
-
-proc span {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [pin_centre $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-
 set long_nets 0
 set strengthened 0
 global_route -start_incremental

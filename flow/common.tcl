@@ -32,6 +32,23 @@ proc pin_name {iterm} {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
 }
 
+# the span of a net's pins along x and y, in database units
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [$box xCenter] [$box yCenter]
+}
+
+proc span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {

@@ -153,16 +153,7 @@ foreach net $branch_nets {
         incr spaced
         continue
     }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
-    }
-    set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
-    if {$span > $reset_net_reach} {
+    if {[span $net] > $reset_net_reach * $dbu} {
         assign_ndr -ndr reset_spacing -net [$net getName]
         set driver [driver_of $net]
         if {[[$driver getMaster] getWidth] < [$strong_driver getWidth]} {
