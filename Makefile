@@ -110,11 +110,16 @@ $(KIT_COPY)/%: $(KIT_VIEWS)/%
 
 $(KEYS)/gds.key: $(FINAL).def flow/gds_merge.py $(addprefix $(KIT_COPY)/,$(KIT_FILES))
 
+# $(1) DEF, $(2) GDS, $(3) log
+define MERGE_GDS
+$(GDS_MERGE) flow/gds_merge.py $(KIT_COPY)/sg13g2.lyt $(KIT_COPY)/sg13g2.map $(1) $(2) $(TOP) \
+    $(addprefix $(KIT_COPY)/,$(filter %.lef,$(KIT_FILES))) -- $(addprefix $(KIT_COPY)/,$(filter %.gds,$(KIT_FILES))) \
+    > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+@tail -1 $(3)
+endef
+
 $(FINAL).gds: $(KEYS)/gds.key
-	$(GDS_MERGE) flow/gds_merge.py $(KIT_COPY)/sg13g2.lyt $(KIT_COPY)/sg13g2.map $(FINAL).def $@ $(TOP) \
-	    $(addprefix $(KIT_COPY)/,$(filter %.lef,$(KIT_FILES))) -- $(addprefix $(KIT_COPY)/,$(filter %.gds,$(KIT_FILES))) \
-	    > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
-	@tail -1 $(FLOW_DIR)/gds.log
+	$(call MERGE_GDS,$(FINAL).def,$@,$(FLOW_DIR)/gds.log)
 
 $(KEYS)/final_picture.key: $(FINAL).def flow/picture.tcl flow/settings.tcl
 

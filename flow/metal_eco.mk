@@ -26,10 +26,7 @@ $(METAL_ECO).def $(METAL_ECO).v $(METAL_ECO).spef $(METAL_ECO)_max.spef $(METAL_
 $(KEYS)/metal_eco_gds.key: $(METAL_ECO).def flow/gds_merge.py $(addprefix $(KIT_COPY)/,$(KIT_FILES))
 
 $(METAL_ECO).gds: $(KEYS)/metal_eco_gds.key
-	$(GDS_MERGE) flow/gds_merge.py $(KIT_COPY)/sg13g2.lyt $(KIT_COPY)/sg13g2.map $(METAL_ECO).def $@ $(TOP) \
-	    $(addprefix $(KIT_COPY)/,$(filter %.lef,$(KIT_FILES))) -- $(addprefix $(KIT_COPY)/,$(filter %.gds,$(KIT_FILES))) \
-	    > $(METAL_ECO_DIR)/gds.log 2>&1 || { tail -20 $(METAL_ECO_DIR)/gds.log; exit 1; }
-	@tail -1 $(METAL_ECO_DIR)/gds.log
+	$(call MERGE_GDS,$(METAL_ECO).def,$@,$(METAL_ECO_DIR)/gds.log)
 
 metal-eco: $(METAL_ECO).gds
 
