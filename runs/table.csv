@@ -80,3 +80,7 @@ spare-vias,2026-12-22,df0e58a,final,,,,,0,801279,,"working tree: spare-reset wit
 spare-reset,2026-12-22,df0e58a,sign-off,0.770,0.000,0.026,323,0,812840,39238,"spare-final with the eight reset nets to clear pins whose pins span over 300 um at twice the spacing with an eight-drive driver; make signoff with --record: SIGNOFF PASS, 29 passed, power 39.98 mW; standard-cell area 794,116 um2 with spares, decaps and fill apart (make cell-area passed); 1 hold cell at the output ports, 209 input-port delay cells; crosstalk failed on two clock nets (0.248 on clknet_0__00510_, 0.217 on clknet_leaf_2__00530_) and the register clock spread is 0.363 ns, both in signoff/pending; 32.552 mW standard cells and clock, 53.156 mW in all; idle 4.8%, quarter 36.4%; the layout of release 1.4"
 release-1.3-rebuild,2026-12-22,b0f0800,views,0.762,0.000,0.090,396,0,800341,38253,"fresh clone of release 1.3's commit, make gds and make views: synthesized, placed and final netlists, DEF and SPEF byte-equal to release-1.3's build, GDS and views' GDS equal by strmcmp, views equal but for the SPEF date lines and the power table's run name"
 release-1.4,2026-12-22,18e3f09,signed off,0.770,0.000,0.026,323,0,812840,39238,"fresh clone beside the locked limits and empty build; signoff lock passed; make signoff SIGNOFF_FLAGS=--release: SIGNOFF PASS 30 passed (lock and record); same layout as spare-reset byte for byte, GDS equal by strmcmp; every own measurement passed but crosstalk (0.248 and 0.217 on two clock nets), cell-area 794,116 um2 passed; make signoff exited non-zero on the crosstalk miss"
+eco-trial-decap,2026-12-22,b9e1869,metal eco,0.780,0.000,-0.009,,0,,,"metal-only ECO trial on a copy of spare-decap's final layout in a clone of its own (branch eco-trial): 3 spares, 11 nets routed again, base-layer XOR empty, equivalent to the changed RTL, sign-off drc and lvs passed; slack failed on the base's own two hold misses, and frozen could not read the base's tie nets named as their cells; superseded by eco-trial"
+eco-trial,2026-12-22,f2d66d2,metal eco,0.770,0.000,0.026,,0,,,"metal-only ECO trial on spare-reset, branch eco-trial, not released (run record Metal-only ECO trial): s_cmd_tready drops for one cycle after a rejected packet; 3 spares, 11 nets routed again, 0 router markers, base-layer XOR empty; sign-off --only drc,lvs,slack,electrical,frozen passed; equivalent to the changed RTL"
+release-1.4-stopped-1,2026-12-22,e228d5e,stopped,,,,,,,,"release run from a fresh clone of 8cc66be (the tree of e228d5e before its message was reworded), stopped after about ten minutes when the record run of spare-reset showed the views' read-back failing on the spare flops' clock pins (mended in f0e9990); nothing it built was compared"
+release-1.4-stopped-2,2026-12-22,d230703,stopped,,,,,,,,"release run from a fresh clone, stopped after about ten minutes when CI on e228d5e failed the floorplan check's scan chains on the spare flops (mended in 18e3f09); nothing it built was compared"
