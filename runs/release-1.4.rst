@@ -113,6 +113,12 @@ The ``cell_area`` row of ``signoff/pending`` was removed after this run,
 whose ``make cell-area`` measured it closed. The ``crosstalk`` and
 ``clock_spread`` rows stay.
 
+After the release, commits 963b78d and fcce228 moved the span of a net's pins
+into ``flow/common.tcl`` and merged both GDS recipes into one. The flow on
+main at fcce228 rebuilt the layout of spare-reset from the synthesized
+netlist: placed and final netlists, DEF, SPEF and pictures byte-equal, and
+the GDS equal by ``strmcmp``.
+
 Two commits between the record run and the release mended own checks that
 counted the spare flops as faults: the views' read-back (f0e9990), which had
 stopped the record run, and the floorplan check's scan chains (18e3f09),

@@ -63,7 +63,10 @@ limits, with an empty build folder, `make signoff` with `--release` (run
 cell-area` among them, the views were read back (806 items agree), and the final netlist was proved
 equal to the RTL, so `make signoff` exited non-zero on
 the crosstalk miss (run record Release 1.4). `.ci/run` passed on the same
-commit in a fresh clone with an empty HOME.
+commit in a fresh clone with an empty HOME. After the release, commits
+963b78d and fcce228 moved a procedure and a make recipe; the flow on main
+rebuilt the layout of spare-reset from synthesis byte for byte, with the GDS
+equal by `strmcmp`.
 
 Release 1.3 was rebuilt from commit b0f0800 in this release's session, with
 its synthesized, placed and final netlists, DEF, SPEF and views equal to its
