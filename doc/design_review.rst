@@ -18,7 +18,10 @@ DR-22 and DR-23 come from the causes of the clock network's two misses on the
 layout of release 1.2 (run record Clock network causes on release 1.2).
 DR-24 to DR-31 come from a reading of the plan for the spare cells, the decap
 cells and the metal-only ECO stage of release 1.4 against the specification
-and the integration notes, before the layout runs.
+and the integration notes, before the layout runs. DR-32 to DR-39 come from a
+reading of the plan for release 1.5's clock network and ECO rules
+(specification, section Clock network and ECO readiness) beside the
+integration notes and the layout of release 1.4, before the layout runs.
 Severity S is serious and M minor. The fixes are part of the
 specification.
 
@@ -351,6 +354,84 @@ specification.
        gate that a change frees.
      - A tie cell of a cluster drives six inputs.
      - the metal-only ECO trial
+   * - DR-32
+     - S
+     - Three times the spacing changes no wire of a single-width clock net:
+       on the tracks of 0.42 um a neighbour stands two tracks away, 0.63 to
+       0.64 um, under twice and under three times the spacing alike, and
+       every neighbour of ``clknet_0__00510_`` on spare-reset already stood
+       0.63 um or 1.05 um away.
+     - A net above the leaves routed over 600 um takes twice the width and
+       three times the spacing, which halves its wire resistance and puts
+       its neighbours 0.96 um away.
+     - ``make crosstalk`` on runs ``clock-kit-vias``, ``clock-kit-wires``
+       and ``clock-final``
+   * - DR-33
+     - S
+     - Behind a spare clock gate whose enable is tied low, the timer
+       propagates no clock: the spare flop's clock arrival reads minus
+       infinity, so the branch balance would put a delay buffer behind every
+       spare gate in each of its twelve rounds, and no check could see the
+       flops balanced.
+     - The spare flops hang on the register tree directly, as sinks of their
+       own, and the cluster's spare clock gate stays a free spare.
+     - the clock tree stage's log (80 spare flops on the tree) and the
+       clock report's group of spare flops on run ``clock-final``
+   * - DR-34
+     - S
+     - A spare flop behind its cluster's gate, once in service, would land
+       a gate delay (0.26 to 0.29 ns at the slow corner) after the leaf,
+       beyond the register spread, and metal alone could not move it.
+     - As DR-33: the spare flops are balanced with the registers, and the
+       clock report holds them to the register spread.
+     - the clock report on run ``clock-final`` and the metal-only ECO trial
+   * - DR-35
+     - S
+     - The kit's vias on the platform's wire values, which are 1.3 to 5 times
+       the kit's sheet resistance, overshoot the extraction, by 32 to 52% on
+       ``clknet_0__00510_``. The balance and the repairs after the tree then
+       see a different block from the one extracted.
+     - Every metal layer also takes the kit's sheet resistance at its default
+       width in the estimates from the clock tree on. The clock tree stage
+       already estimates from the extraction rules. The tree builder itself
+       runs on placement estimates, as before.
+     - runs ``clock-kit-vias`` and ``clock-kit-wires``, and the
+       correlation table of the run record Clock spread
+   * - DR-36
+     - M
+     - The plan called coupling from clock nets pessimism, but a gated
+       victim is held while the free tree beside it toggles every cycle.
+     - The specification states that such coupling is a real aggressor and
+       that the check takes no credit for a common edge either.
+     - specification, section Clock network and ECO readiness
+   * - DR-37
+     - M
+     - On spare-reset the ECO moved 99 registers, which routed 54 clock
+       leaves again, and a snapshot of the clock cells alone would not see
+       it. Read literally, a snapshot of every pin would fail on a legal
+       buffer on a clock gate's enable.
+     - The ECO fixes every register too, and the snapshot holds each
+       register's place and clock net. A clock gate's enable pins are left
+       out of it.
+     - ``make clock-network`` and its bad inputs (a leaf buffer moved, a
+       clock buffer resized, a register moved) on run ``clock-final``
+   * - DR-38
+     - M
+     - No clock cell of spare-reset has plain fill wide enough for a buffer
+       within 20 um, and the repair legalizes round the fixed decap cells, so
+       with the clock cells fixed its hold cells could land far off.
+     - None in the plan; the ECO logs each decap cell it takes out and the
+       capacitance lost.
+     - the ECO's log on run ``clock-final``: new cells, decap cells taken
+       out and the worst input hold
+   * - DR-39
+     - M
+     - The plan put the spare flops behind the cluster's gate while the flow
+       tied them to the clock net, and three own checks still let the spare
+       flops go unclocked by name.
+     - The plan and the flow agree (DR-33). The flow check of constraints and
+       the views' read-back no longer exempt any unclocked pin.
+     - ``make flow-ci`` and ``make views-check`` on run ``clock-final``
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full

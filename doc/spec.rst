@@ -712,6 +712,86 @@ every coupled neighbour switching at once at its fastest edge while the net's
 driver holds. The grid carries the full-load current within the technology's
 DC current density limits in every strap and via of both rails.
 
+Clock network and ECO readiness
+-------------------------------
+
+This section gives the rules that release 1.5 adds to the clock network of
+section Floorplan, for the spread, the glitch limit, the spare flops and the
+ECO. Each rule names the check that holds it.
+
+Estimates. From the clock tree stage on, every estimate of wire resistance
+takes the kit's resistance of each cut layer from the technology LEF (20 ohms
+for Via1 to Via4), where the platform's wire values give 2 ohms. One procedure
+reads them and serves the estimates of every stage from the clock tree on and
+the extraction alike. The tree is then balanced on the resistance that the
+extraction and sign-off see. Registers and port registers keep within 0.25 ns
+of each other at the slow corner, and the memories lead the register mean by
+0.5 +/- 0.15 ns (``make clock-report``). The standard-cell area stays within
+release 1.1's 799,376 um2, spares, decap and fill cells apart (``make
+cell-area``). Any class of cells that the kit's vias add is traced to its
+cause and the cause removed.
+
+Long clock nets. A net of the clock network is judged on its length in the
+global route of the clock tree stage (``report_wire_length -global_route``),
+not on the span of its pins. A leaf routed over 600 um takes twice the spacing
+and a sixteen-drive driver. A net above the leaves so long takes a
+sixteen-drive driver and a rule of twice the width and three times the
+spacing. On the tracks of 0.42 um, twice and three times the spacing both
+leave a single-width neighbour two tracks away, so spacing alone would change
+no wire. The glitch on such a net is set by the resistance that holds its far
+end, which on the 1.16 mm branch net of spare-reset was some 1,070 ohms of
+wire and vias behind a driver of about 440 ohms. Twice the width halves the
+wire's part and raises its ground capacitance, and the wider rule puts the
+neighbours 0.96 um away. A repeater would add a stage of delay to one branch,
+which the balance then adds to every other branch. Metal5 is the top signal
+layer, and the tools have no shielding command. The global-route length of
+these nets is compared with their routed length on the final layout.
+
+Clock-to-clock coupling. The glitch check (``make crosstalk``) treats every
+coupled neighbour the same, clock nets included: each ramps at its fastest
+edge against the victim's level, all at once, with no switching windows. A
+clock net behind a closed gate is held while the free tree beside it toggles
+every cycle, so such coupling is a real aggressor, and even between two free
+clock nets the check takes no credit for their common edge. The check is not
+relaxed and no net is exempt: the layout keeps the glitch below 0.2 of the
+supply.
+
+Spare flops. Each spare cluster's two flops hang on the register tree as sinks
+of their own, with their inputs low and their clears high, and the tree
+builder and the branch balance take them with every other register. A spare
+flop goes into service by connecting its data input and output in metal only.
+Its clock pin keeps its wire, so no clock net is routed again and no leaf
+takes a load. A spare flop behind the cluster's spare clock gate, with the
+gate's enable tied low, was the other choice. The timer treats that enable as
+a constant and propagates no clock through the gate (the flops' clock arrival
+reads as none on spare-reset with one cluster so wired). The tree stage could
+then not balance the flops, and every timer would see them unclocked until the
+change. A load kept free on a leaf near each cluster cannot be reserved
+through the tree builder, which fills each leaf to eight sinks, and the leaf's
+delay would change once the load is taken. The spare flops' clock pins cost
+power at every edge, and they are counted apart in the gated share. The clock
+report lists them as a group of their own and holds them to the register
+spread. A spare flop is in no scan chain, and a scan shift only loads its low
+data input. A spare flop in use is not scanned: faults in its input cone are
+observed only where that cone also reaches a scan flop, and its output is
+driven only by the function. The cluster's spare clock gate stays free for
+other logic.
+
+ECO clock rule. The ECO stage fixes every cell of the clock network before its
+repairs (clock buffers and leaves, branch delays, clock gates, memory trunks
+and taps) and every register, so that no clock wire is routed again. The
+repairs neither move nor resize the clock cells, and the ECO sizes no leaf.
+Setup repair moves no cell from the clock tree stage on. New cells take their
+room from fill, and from decap cells only where fill is short; each decap cell
+taken out is logged with its capacitance and the total lost. After each repair
+and at its end, the stage compares the master, place, orientation and clock
+pin nets of every clock cell, and the place and clock net of every register,
+with a snapshot taken before the repairs, and fails on any difference. A clock
+gate's enable pins are data and may be buffered. ``make clock-network``
+repeats the comparison between the routed block and the ECO's result, and must
+fail on copies of that result with a leaf buffer moved, a clock buffer resized
+and a register moved.
+
 Power
 -----
 
