@@ -12,7 +12,7 @@ FLOW_DIR := $(BUILD)/flow
 PLACED := $(FLOW_DIR)/6_placed
 KEYS := $(BUILD)/keys
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
-ROUTE_COMMON := $(FLOW_COMMON) flow/scenes.tcl flow/route_settings.tcl flow/clock_taps.tcl
+ROUTE_COMMON := $(FLOW_COMMON) flow/scenes.tcl flow/extraction.tcl flow/route_settings.tcl flow/clock_taps.tcl
 SDC_MODES := $(SDC_FUNC) $(SDC_SHIFT)
 MEMORY_VIEWS := $(BUILD)/views
 MEMORY_LIBS := $(foreach memory,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist,\
@@ -21,7 +21,7 @@ FLOW_ENV = FLOW_BUILD=$(FLOW_DIR) FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) 
     FLOW_SDC_FUNC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT)
 export MEMORY_VIEWS
 
-.PHONY: all synth synth-lanes place route gds clock-report views views-power views-check views-bad-inputs signoff signoff-quick flow-ci equivalence equivalence-final early check-floorplan check-bad-inputs clean FORCE
+.PHONY: all synth synth-lanes place route gds clock-report clock-network clock-network-bad-inputs views views-power views-check views-bad-inputs signoff signoff-quick flow-ci equivalence equivalence-final early check-floorplan check-bad-inputs clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -73,8 +73,8 @@ $(KEYS)/9_global_route.key: $(FLOW_DIR)/8_tree_repair.odb flow/global_route.tcl 
 $(KEYS)/10_antennas.key: $(FLOW_DIR)/9_global_route.odb flow/antennas.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/11_fill.key: $(FLOW_DIR)/10_antennas.odb flow/fill.tcl $(ROUTE_COMMON) $(SDC_MODES)
 $(KEYS)/12_detailed_route.key: $(FLOW_DIR)/11_fill.odb flow/detailed_route.tcl $(ROUTE_COMMON) $(SDC_MODES)
-$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl flow/extraction.tcl $(ROUTE_COMMON) $(SDC_MODES)
-$(KEYS)/14_final.key: $(FLOW_DIR)/13_eco.odb flow/final.tcl flow/extraction.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/13_eco.key: $(FLOW_DIR)/12_detailed_route.odb flow/eco.tcl $(ROUTE_COMMON) $(SDC_MODES)
+$(KEYS)/14_final.key: $(FLOW_DIR)/13_eco.odb flow/final.tcl $(ROUTE_COMMON) $(SDC_MODES)
 
 $(FLOW_DIR)/%.odb: $(KEYS)/%.key
 	@mkdir -p $(FLOW_DIR)
@@ -142,8 +142,33 @@ clock-picture: $(FINAL)_clock.png
 # clock insertion delay and skew by group, on the final layout, at the slow corner with maximum RC and the
 # fast corner with minimum RC, each in a session of its own
 clock-report: $(FINAL).odb
-	$(FLOW_ENV) CLOCK_CORNER=slow $(LAYOUT) scripts/clock_report.tcl
-	$(FLOW_ENV) CLOCK_CORNER=fast $(LAYOUT) scripts/clock_report.tcl
+	$(FLOW_ENV) CLOCK_CORNER=slow CLOCK_ARRIVALS=$(FLOW_DIR)/reports/clock_arrivals_slow.txt $(LAYOUT) scripts/clock_report.tcl
+	$(FLOW_ENV) CLOCK_CORNER=fast CLOCK_ARRIVALS=$(FLOW_DIR)/reports/clock_arrivals_fast.txt $(LAYOUT) scripts/clock_report.tcl
+	python3 scripts/clock_correlation.py $(FLOW_DIR)/reports/clock_tree_arrivals.txt $(FLOW_DIR)/reports/clock_arrivals_slow.txt
+
+# clock cells and registers of the ECO's result against the routed block before it
+CLOCK_SNAPSHOT := $(FLOW_DIR)/reports/clock_snapshot_routed.txt
+clock-network: $(FLOW_DIR)/13_eco.odb
+	@$(FLOW_ENV) CLOCK_STAGE=12_detailed_route CLOCK_SNAPSHOT=$(CLOCK_SNAPSHOT) $(LAYOUT) scripts/clock_network_check.tcl \
+	    > $(FLOW_DIR)/reports/clock_network_routed.log 2>&1 || { tail -5 $(FLOW_DIR)/reports/clock_network_routed.log; exit 1; }
+	@$(FLOW_ENV) CLOCK_STAGE=13_eco CLOCK_SNAPSHOT=$(CLOCK_SNAPSHOT) CLOCK_COMPARE=1 $(LAYOUT) scripts/clock_network_check.tcl \
+	    > $(FLOW_DIR)/reports/clock_network.log 2>&1; status=$$?; grep -E "^(PASS|FAIL) clock_network" $(FLOW_DIR)/reports/clock_network.log; \
+	    [ $$status -eq 0 ] && grep -q "^PASS clock_network" $(FLOW_DIR)/reports/clock_network.log
+
+# each case edits the ECO's result, and the comparison must fail on it
+CLOCK_NETWORK_CASES := $(sort $(wildcard tests/cases/clock_network/*.tcl))
+clock-network-bad-inputs: clock-network
+	@for case in $(CLOCK_NETWORK_CASES); do \
+	    says=$$(sed -n 's/^# says: //p' $$case); log=$(FLOW_DIR)/cases/clock_network_$$(basename $$case .tcl).log; \
+	    mkdir -p $(FLOW_DIR)/cases; \
+	    $(FLOW_ENV) CLOCK_STAGE=13_eco CLOCK_SNAPSHOT=$(CLOCK_SNAPSHOT) CLOCK_COMPARE=1 CHECK_CASE=$$case $(LAYOUT) \
+	        scripts/clock_network_check.tcl > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL clock_network:" $$log && grep -qF -- "$$says" $$log; then \
+	        echo "$$case: $$(grep -m1 '^clock network: .*changed' $$log)"; \
+	    else \
+	        echo "$$case: clock_network did not fail as it should (exit $$status, see $$log)"; exit 1; \
+	    fi; \
+	done
 
 # sign-off from a clean checkout: every stage to the GDS, then the whole run in the background;
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -159,7 +184,7 @@ signoff: $(FINAL).gds $(FINAL).png $(FINAL)_clock.png
 	wait $$antenna || status=1; \
 	grep -E "^(PASS|FAIL) antenna_strict:" $(BUILD)/antenna_strict.log || { tail -5 $(BUILD)/antenna_strict.log; status=1; }; \
 	$(MAKE) --no-print-directory measure || status=1; \
-	$(MAKE) --no-print-directory views views-check clock-report equivalence-final || status=1; \
+	$(MAKE) --no-print-directory views views-check clock-report clock-network equivalence-final || status=1; \
 	exit $$status
 
 # timing and limits alone, between layouts, in a folder of its own

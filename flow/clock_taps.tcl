@@ -200,6 +200,66 @@ proc clock_cells {} {
     dict keys $cells
 }
 
+# master, place, orientation and clock pin nets of every cell of the clock network, and the place and
+# clock net of every register; a gate's enables are data, which hold repair may buffer
+proc clock_snapshot {} {
+    set cells {}
+    foreach cell [clock_cells] {
+        set nets {}
+        foreach iterm [$cell getITerms] {
+            if {[[$iterm getMTerm] getName] in {GATE SCE} || [$iterm getSigType] in {POWER GROUND}} continue
+            lappend nets [[$iterm getMTerm] getName]=[expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        }
+        dict set cells [$cell getName] [list [[$cell getMaster] getName] [$cell getLocation] [$cell getOrient] $nets]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
+        dict set cells [$inst getName] [list register [$inst getLocation] [$inst getOrient] \
+            [list CLK=[expr {[$clock getNet] eq "NULL" ? "" : [[$clock getNet] getName]}]]]
+    }
+    return $cells
+}
+
+proc clock_sinks {} {
+    lmap inst [[ord::get_db_block] getInsts] {
+        expr {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] getName] ne "sg13g2_slgcp_1" ? $inst : [continue]}
+    }
+}
+
+# every difference from a snapshot, one line each; an error names the count
+proc check_clock_network {before tag} {
+    set block [ord::get_db_block]
+    set now [clock_snapshot]
+    set changes {}
+    dict for {name was} $before {
+        if {[$block findInst $name] eq "NULL"} {
+            lappend changes "$name removed"
+        } elseif {![dict exists $now $name]} {
+            lappend changes "$name left the clock network"
+        } elseif {[dict get $now $name] ne $was} {
+            set kind [expr {[lindex $was 0] eq "register" ? "register" : "clock cell"}]
+            foreach what {master place orientation "pin nets"} old $was new [dict get $now $name] {
+                if {$old ne $new} {
+                    lappend changes "$kind $what changed: $name $old -> $new"
+                }
+            }
+        }
+    }
+    dict for {name is} $now {
+        if {![dict exists $before $name]} {
+            lappend changes "$name added"
+        }
+    }
+    foreach change $changes {
+        puts "clock network: $tag: $change"
+    }
+    if {[llength $changes]} {
+        error "clock network: $tag: [llength $changes] changes of clock cells or registers"
+    }
+    puts "clock network: $tag: [dict size $before] clock cells and registers unchanged"
+}
+
 proc output_arrival {inst} {
     set pin [expr {[$inst findITerm X] ne "NULL" ? "X" : "GCLK"}]
     get_property [get_pins [$inst getName]/$pin] arrival_max_rise

@@ -55,6 +55,15 @@ foreach gate $clock_gates {
 }
 puts "clock tree: [llength $clock_gates] clock gates placed at their loads"
 
+# The spare flops are sinks like every register, so the builder and the balance may move their clock pins
+# onto new nets; they are kept from the repairs again at the end of the stage.
+set spare_flops [lmap inst [$block getInsts] {
+    expr {[string match ${spare_prefix}* [$inst getName]] && [$inst findITerm SCD] ne "NULL" ? $inst : [continue]}
+}]
+foreach flop $spare_flops {
+    $flop setDoNotTouch 0
+}
+
 # The kit's fanout limit of 8 binds the tree too, so the leaf clusters stay at 8 sinks. The skew bound
 # keeps the builder from spending skew on timing.
 # The nets above the leaves take the project's spacing rule below in place of the builder's, which
@@ -87,17 +96,54 @@ puts "clock tree: [rule_clock_nets] nets above the leaves take the spacing rule"
 route_globally
 
 # long clock nets
-# The builder hung far sinks on nets of up to 1.9 mm, and on those the crosstalk screening estimate passed
-# the limit. A net of the tree whose pins span more than the reach, a leaf's net too, takes the spacing
-# rule and a sixteen-drive driver, which halve its coupling and the resistance that holds it. Repeaters
-# halfway to the far pins instead put the branches they delayed 1.6 ns behind the rest (run clock-split).
+# A clock net is judged on its length in the global route, which follows the detours round the macros,
+# not on the span of its pins: on spare-reset a leaf whose pins spanned under the reach was routed 653 um,
+# and a branch net with the spacing rule and the strongest driver was routed 1.16 mm, both over the glitch
+# limit. A net routed over the reach takes the spacing rule and a sixteen-drive driver. A net above the
+# leaves so long, whose driver may already be the strongest, takes a wide rule as well: with a sixteen-drive
+# driver of about 440 ohms, the 1.16 mm branch net held its far end through some 1,070 ohms of wire and
+# vias, so doubling the width does more than spacing, which the track pitch already gives (run record
+# Crosstalk on the clock network).
+proc routed_lengths {nets} {
+    global build
+    set file $build/reports/clock_tree_lengths.txt
+    file mkdir [file dirname $file]
+    report_wire_length -net [lmap net $nets {$net getName}] -global_route -file $file
+    set in [open $file]
+    set lengths {}
+    while {[gets $in line] >= 0} {
+        if {[regexp {^grt: (\S+) ([\d.]+) \d+$} $line -> name length]} {
+            dict set lengths $name $length
+        }
+    }
+    close $in
+    foreach net $nets {
+        if {![dict exists $lengths [$net getName]]} {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                error "no global route length for [$net getName]"
+            }
+            dict set lengths [$net getName] 0.0
+        }
+    }
+    return $lengths
+}
+
+create_ndr -name clock_wide -width $clock_wide_width -spacing $clock_wide_spacing
+set wide_rule [$block findNonDefaultRule clock_wide]
+set network [clock_network_nets]
+set lengths [routed_lengths $network]
+set above [clock_nets_above_leaves]
 set long_nets 0
+set widened 0
 set strengthened 0
 global_route -start_incremental
-foreach net [clock_network_nets] {
-    if {[llength [$net getITerms]] < 2 || [span $net] <= $clock_net_reach * $dbu} continue
+foreach net $network {
+    if {[llength [$net getITerms]] < 2 || [dict get $lengths [$net getName]] <= $clock_net_reach} continue
     incr long_nets
-    if {[$net getNonDefaultRule] eq "NULL"} {
+    if {$net in $above} {
+        $net setNonDefaultRule $wide_rule
+        incr widened
+    } elseif {[$net getNonDefaultRule] eq "NULL"} {
         $net setNonDefaultRule $clock_rule
     }
     set driver [driver_of $net]
@@ -109,7 +155,7 @@ foreach net [clock_network_nets] {
 }
 detailed_placement
 global_route -end_incremental
-puts "clock tree: $long_nets clock nets span more than $clock_net_reach um, $strengthened of their drivers made sixteen-drive"
+puts "clock tree: $long_nets clock nets routed over $clock_net_reach um, $widened of them above the leaves at the wide rule, $strengthened drivers made sixteen-drive"
 estimate_parasitics -global_routing
 
 # leaf buffers
@@ -403,8 +449,33 @@ foreach iterm $memory_clock_pins {
 }
 global_connect
 
+foreach flop $spare_flops {
+    $flop setDoNotTouch 1
+}
+puts "clock tree: [llength $spare_flops] spare flops on the register tree"
+
+# clock nets routed over the reach as the stage leaves them, for comparison with the routed block
+foreach {name length} [routed_lengths [clock_network_nets]] {
+    if {$length > $clock_net_reach} {
+        set net [$block findNet $name]
+        set rule [$net getNonDefaultRule]
+        puts [format "clock tree: %s routed %.0f um, rule %s, driver %s" $name $length \
+            [expr {$rule eq "NULL" ? "none" : [$rule getName]}] [[[driver_of $net] getMaster] getName]]
+    }
+}
+
 set reports $build/reports
 file mkdir $reports
+
+# register clock arrivals on this stage's estimates at the slow corner, for comparison with the extraction
+set out [open $reports/clock_tree_arrivals.txt w]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} continue
+    puts $out [format "%s %.4f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+close $out
+
 report_cts > $reports/clock_tree_cts.rpt
 report_clock_skew > $reports/clock_tree_skew.rpt
 report_clock_latency > $reports/clock_tree_latency.rpt

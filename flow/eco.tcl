@@ -1,6 +1,5 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scenes.tcl
-source [file dirname [info script]]/extraction.tcl
 source [file dirname [info script]]/clock_taps.tcl
 
 set clock_tree_built 1
@@ -11,7 +10,6 @@ file mkdir $reports
 
 # timing on extracted wires
 set_extraction_rules_file $kit_platform/rcx_patterns.rules
-kit_cut_resistances
 extract_parasitics
 write_spef $build/13_eco_before.spef
 read_extracted $build/13_eco_before.spef
@@ -61,16 +59,19 @@ set markers [router_markers $reports/13_eco_drc_before.rpt]
 puts "eco: [misses] missed checks, [limit_violators] limit violations, $markers router markers before"
 puts "eco: port reference [port_reference]"
 
-# The clock cells are held in place while the new cells are legalized. The repair itself may still move
-# or resize one, and each net above the leaves that is routed again is named in the log (nine on run
-# spare-reset).
+# clock network
+# Clock cells and registers are fixed, the clock cells kept from every repair, and both compared with
+# their snapshot after each change; on spare-reset the repair moved clock buffers and 99 registers, and
+# nine nets above the leaves and 54 leaves were routed again.
 set clock_nets [clock_nets_above_leaves]
-set clock_cells [clock_cells]
-proc hold_clock_cells {status} {
-    foreach cell $::clock_cells {
-        $cell setPlacementStatus $status
-    }
+set clock_before [clock_snapshot]
+foreach cell [clock_cells] {
+    $cell setDoNotTouch 1
 }
+foreach cell [concat [clock_cells] [clock_sinks]] {
+    $cell setPlacementStatus FIRM
+}
+puts "eco: [dict size $clock_before] clock cells and registers fixed"
 
 proc snapshot {} {
     set cells {}
@@ -185,21 +186,26 @@ proc clear_decaps {before tag} {
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $name]
     }
     set removed 0
+    set lost 0.0
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_decap_* $master]} continue
         set box [$inst getBBox]
         if {![dict exists $rows [$box yMin]]} continue
         foreach cell [dict get $rows [$box yMin]] {
             lassign $cell x0 x1 name
             if {$x0 < [$box xMax] && [$box xMin] < $x1} {
-                puts "eco: $tag: decap cell [$inst getName] makes way for $name"
+                set capacitance [dict get $::decap_cells $master]
+                puts [format "eco: %s: decap cell %s (%.2f fF) makes way for %s" $tag [$inst getName] \
+                    [expr {$capacitance * 1e15}] $name]
                 odb::dbInst_destroy $inst
+                set lost [expr {$lost + $capacitance}]
                 incr removed
                 break
             }
         }
     }
-    puts "eco: $tag: $removed decap cells taken out"
+    puts [format "eco: %s: %d decap cells taken out, %.2f fF of decoupling lost" $tag $removed [expr {$lost * 1e15}]]
 }
 
 # repair on extracted wires
@@ -207,13 +213,10 @@ proc clear_decaps {before tag} {
 set before [snapshot]
 remove_fill
 global_route -start_incremental
-lassign [size_leaves larger $clock_leaf_slew {{} {}}] enlarged held
-puts "eco: [dict size $enlarged] leaf buffers made larger for the slew at their clock pins, [llength $held] held by the balance or the largest size: $held"
 repair_after_tree
 clear_decaps $before repair
-hold_clock_cells FIRM
 detailed_placement
-hold_clock_cells PLACED
+check_clock_network $clock_before repair
 route_again $before repair
 
 # hold on the final extraction
@@ -227,13 +230,13 @@ set before [snapshot]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 clear_decaps $before hold
-hold_clock_cells FIRM
 detailed_placement
-hold_clock_cells PLACED
+check_clock_network $clock_before hold
 route_again $before hold
 
 filler_placement $fill_cells
 global_connect
+check_clock_network $clock_before final
 extract_parasitics
 write_spef $build/13_eco_after.spef
 read_extracted $build/13_eco_after.spef

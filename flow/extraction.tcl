@@ -7,19 +7,49 @@ proc kit_cut_resistances {} {
     set in [open $tech_lef]
     set layer ""
     set cut 0
-    set found 0
+    set found {}
     while {[gets $in line] >= 0} {
         if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set cut 0
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
             set cut 0
         } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
             set cut 1
         } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-            incr found
+            dict set found $layer $ohms
         }
     }
     close $in
-    if {!$found} {
+    if {![dict size $found]} {
         error "no cut layer resistance in $tech_lef"
     }
+    return $found
+}
+
+# the kit's resistance of each routing layer at its default width, in ohms a micron
+proc kit_wire_resistances {} {
+    global tech_lef
+    set in [open $tech_lef]
+    set layer ""
+    set routing 0
+    set found {}
+    set width ""
+    while {[gets $in line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> layer]} {
+            set routing 0
+            set width ""
+        } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set routing 0
+        } elseif {[regexp {^\s*TYPE\s+ROUTING\s*;} $line]} {
+            set routing 1
+        } elseif {$routing && [regexp {^\s*WIDTH\s+([\d.]+)\s*;} $line -> width]} {
+        } elseif {$routing && $width ne "" && [regexp {^\s*RESISTANCE\s+RPERSQ\s+([\d.]+)\s*;} $line -> sheet]} {
+            dict set found $layer [expr {$sheet / $width}]
+        }
+    }
+    close $in
+    if {![dict size $found]} {
+        error "no routing layer resistance in $tech_lef"
+    }
+    return $found
 }

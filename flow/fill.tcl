@@ -12,8 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 # (run record Decoupling cells). Every gap first takes decap cells; those nearest the cells that switch
 # most, the clock network, the lanes and the port registers, stay up to the total, and the rest make way
 # for plain fill. Each cell's capacitance between the supplies is the typical corner's, from the kit's
-# models, and the total holds the droop at the rising clock edge to 5% of the supply.
-set decap_cells {sg13g2_decap_8 35.47e-15 sg13g2_decap_4 17.92e-15}
+# models (decap_cells), and the total holds the droop at the rising clock edge to 5% of the supply.
 set decap_target 1.55e-9
 set decap_reach 200.0
 set decap_raster 5.0

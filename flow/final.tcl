@@ -1,6 +1,5 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scenes.tcl
-source [file dirname [info script]]/extraction.tcl
 
 set clock_tree_built 1
 load_scenes 13_eco
@@ -24,7 +23,6 @@ write_verilog -include_pwr_gnd $build/14_final_power.v
 
 # parasitics and timing of the routed block
 set_extraction_rules_file $kit_platform/rcx_patterns.rules
-kit_cut_resistances
 extract_parasitics
 write_spef $build/14_final.spef
 read_extracted $build/14_final.spef

@@ -1,20 +1,24 @@
 # clock tree
 set clock_max_skew 0.15
-# widest span of a clock net's pins, in um, beyond which the net takes the spacing rule and a strong
+# longest global route of a clock net, in um, beyond which the net takes a spacing rule and a strong
 # driver; a branch net of 1,727 um coupled 0.245 of the supply into its far leaf, and nets of about 1 mm
 # reached 0.21 to 0.23 (run record Clock network on release 1.3)
 set clock_net_reach 600
 # The nets above the leaves keep twice the spacing from their neighbours (run record Clock network on
 # release 1.3).
 set clock_spacing *2
+# width and spacing of a net above the leaves that is routed over the reach; on the tracks of 0.42 um a
+# spacing of three times the default moves no neighbour of a single-width wire, so the wire doubles too,
+# which halves the resistance that holds the far end and puts the neighbours 0.96 um away
+set clock_wide_width *2
+set clock_wide_spacing *3
 # leaf buffer sizes, smallest first; a leaf steps along them for the slew at its clock pins
 set clock_leaf_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # slew at register clock pins, slow corner, in ns: a leaf is made smaller at the clock tree stage only
-# while the estimate stays within the aim, and larger on extracted wires above the limit, which stands a
-# fifth under sign-off's 0.15 ns at the typical corner, where slews are a third lower; extraction added
-# at most 22 ps to the estimate at any clock pin (run clock-ndr), so that the ECO finds no leaf to change
+# while the estimate stays within the aim, and larger above it; sign-off's limit is 0.15 ns at the typical
+# corner, where slews are a third lower, and extraction added at most 22 ps to the estimate at any clock
+# pin (run clock-ndr); the ECO sizes no leaf
 set clock_leaf_slew_estimate 0.14
-set clock_leaf_slew 0.18
 # arrival window of the registers behind one gate that leaf sizing may fill, in ns; with the branches
 # balanced to 0.05 ns this keeps the register spread under the project's 0.25 ns
 set clock_branch_spread 0.1
@@ -66,3 +70,7 @@ set margin_adjustment 0.95
 # antennas and fill
 set antenna_margin 20
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# capacitance of each decap cell between the supplies at the typical corner, in F, from the kit's models
+# (run record Decoupling cells)
+set decap_cells {sg13g2_decap_8 35.47e-15 sg13g2_decap_4 17.92e-15}

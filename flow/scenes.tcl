@@ -1,4 +1,5 @@
 source [file dirname [info script]]/route_settings.tcl
+source [file dirname [info script]]/extraction.tcl
 
 # slow and fast corners, each with the memories' own view
 set fast_libs [list $kit_platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
@@ -114,9 +115,19 @@ proc load_scenes {stage} {
     set_dont_use $dont_use_cells
 }
 
-# The kit's wire values, with the capacitance scaled to each scene's corner.
+# The kit's wire values, with the capacitance scaled to each scene's corner
+# Every via takes the kit's resistance in place of the platform's tenth of it, in the estimates and in the
+# database that the extraction reads, so that the tree is balanced on the vias that sign-off sees (run
+# record Release 1.4). Each metal layer takes the kit's sheet resistance at its default width: the
+# platform's values, 1.3 to 5 times as high, with the kit's vias made the setup repair after the tree end
+# worse than it began, and it was taken back with the 0.8% of area it recovers (run record Clock spread).
 proc set_rc_corners {} {
     global kit_platform rc_scale
+    set cuts [kit_cut_resistances]
+    set wires [kit_wire_resistances]
+    dict for {layer ohms} $cuts {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     set in [open $kit_platform/setRC.tcl]
     set commands [read $in]
     close $in
@@ -130,6 +141,20 @@ proc set_rc_corners {} {
             if {$index >= 0} {
                 incr index
                 lset words $index [expr {[lindex $words $index] * $scale}]
+            }
+            set layer_index [lsearch -exact $words -layer]
+            set index [lsearch -exact $words -resistance]
+            if {$layer_index >= 0 && $index >= 0 && [dict exists $wires [lindex $words $layer_index+1]]} {
+                lset words $index+1 [expr {[dict get $wires [lindex $words $layer_index+1]] / 1000.0}]
+            }
+            set via [lsearch -exact $words -via]
+            set index [lsearch -exact $words -resistance]
+            if {$via >= 0 && $index >= 0} {
+                set layer [lindex $words $via+1]
+                if {![dict exists $cuts $layer]} {
+                    error "set_rc_corners: the kit gives no resistance for the cut layer $layer"
+                }
+                lset words $index+1 [expr {[dict get $cuts $layer] / 1000.0}]
             }
             [lindex $line 0] {*}$words -corner $scene
         }
@@ -254,9 +279,10 @@ proc route_globally {{congestion_report ""}} {
     }
 }
 
+# Setup repair moves no cell once the tree stands, since its cell moves shift clock cells as well.
 proc repair_after_tree {} {
     global design_slew_margin design_cap_margin setup_margin hold_margin
     repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
     repair_timing -hold -hold_margin $hold_margin
 }

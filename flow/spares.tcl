@@ -2,7 +2,9 @@
 # Clusters of spare cells stand on a grid over the rows, and at each memory's pin edge, in each lane and
 # the command parser and beside the output registers, so that a change of logic after the base masks can
 # be made in metal. Inputs are tied low on shared tie cells and the flops' clears high, outputs are left
-# open, and the cells are fixed and kept from every repair. The spare flops and the clock gate stay off the clock tree and out of the scan chains.
+# open, and the cells are fixed and kept from every repair. The spare flops hang on the clock as sinks of
+# the register tree, so that one goes into service without a change of the clock network; they stay out
+# of the scan chains (specification, section Clock network and ECO readiness).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,7 +29,8 @@ set tie_fanout 6
 set inputs 0
 foreach master $masters {
     foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ne "RESET_B"} {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$mterm getName] ne "RESET_B"
+                && !([$mterm getName] eq "CLK" && [$master findMTerm SCD] ne "NULL")} {
             incr inputs
         }
     }
@@ -158,6 +161,7 @@ for {set column 0} {$column < $band_clusters} {incr column} {
 }
 
 # clusters
+set clock_net [[$block findBTerm clk] getNet]
 set reach [expr {round($pitch_y / 2 * $dbu)}]
 set clusters {}
 set spare_cells 0
@@ -207,6 +211,8 @@ foreach target $targets {
             if {![$iterm isInputSignal]} continue
             if {[[$iterm getMTerm] getName] eq "RESET_B"} {
                 lappend clears $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+                $iterm connect $clock_net
             } else {
                 lappend pins $iterm
             }
