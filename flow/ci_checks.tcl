@@ -43,11 +43,7 @@ with_output_to_variable setup_report {
     check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -multiple_clock -generated_clocks
 }
 
-# The spare flops are left unclocked on purpose, their clock pins tied low; any other unclocked pin fails.
 set lines [lsearch -all -inline -not [split [string trim $setup_report] "\n"] ""]
-set spare_clocks [lsearch -all -regexp $lines "^\\s+${spare_prefix}\\S+/CLK\$"]
-set lines [lsearch -all -inline -not -regexp $lines "^\\s+${spare_prefix}\\S+/CLK\$"]
-set lines [lsearch -all -inline -not -exact $lines "Warning: There are [llength $spare_clocks] unclocked register/latch pins."]
 verdict constrained $lines
 
 # macros

@@ -124,6 +124,28 @@ foreach inst [$block getInsts] {
         dict lappend groups "free registers" [list [$inst getName] [latency $inst CLK]]
     }
 }
+set unclocked_spares 0
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
+        set value [latency $inst CLK]
+        if {[string is double -strict $value] && $value >= 0} {
+            dict lappend groups "spare flops" [list [$inst getName] $value]
+        } else {
+            incr unclocked_spares
+        }
+    }
+}
+
+# every register's arrival, for the comparison with the clock tree stage's estimates
+if {[info exists ::env(CLOCK_ARRIVALS)]} {
+    set out [open $::env(CLOCK_ARRIVALS) w]
+    dict for {group entries} $groups {
+        foreach entry $entries {
+            puts $out [format "%s %s %.4f" [string map {" " _} $group] {*}$entry]
+        }
+    }
+    close $out
+}
 
 # table
 set all {}
@@ -143,6 +165,19 @@ foreach group {memories "port registers" "gated branches" "free registers"} {
 }
 puts [format "registers        %6d %8.3f %8.3f %8.3f %8.3f" [llength $all] [tcl::mathfunc::min {*}$all] $leaf_mean \
     [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+if {[dict exists $groups "spare flops"]} {
+    set values [lmap entry [dict get $groups "spare flops"] { lindex $entry 1 }]
+    puts [format "spare flops      %6d %8.3f %8.3f %8.3f %8.3f" [llength $values] [tcl::mathfunc::min {*}$values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    set with [concat $all $values]
+    puts [format "with spare flops %6d %8.3f %8.3f %8.3f %8.3f" [llength $with] [tcl::mathfunc::min {*}$with] \
+        [expr {[tcl::mathop::+ {*}$with] / [llength $with]}] [tcl::mathfunc::max {*}$with] \
+        [expr {[tcl::mathfunc::max {*}$with] - [tcl::mathfunc::min {*}$with]}]]
+}
+if {$unclocked_spares} {
+    puts "spare flops: $unclocked_spares with no clock arrival"
+}
 foreach entry [dict get $groups memories] {
     lassign $entry name value
     puts [format "memory %-36s %8.3f ns, %.3f ns ahead of the register mean" $name $value [expr {$leaf_mean - $value}]]
@@ -151,3 +186,40 @@ set gate_spread [lsort -real -index 0 $gate_spread]
 puts [format "clock gates: %d, distance from their registers' centre median %.1f um, largest %.1f um (%s, %d registers)" \
     [llength $gate_spread] [lindex $gate_spread [expr {[llength $gate_spread] / 2}] 0] [lindex $gate_spread end 0] \
     [lindex $gate_spread end 1] [lindex $gate_spread end 2]]
+
+# targets at the slow corner: registers and port registers within 0.25 ns, spare flops inside the
+# register spread, memories 0.5 +/- 0.15 ns ahead of the register mean
+if {$corner eq "slow"} {
+    set misses {}
+    set spread [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    if {$spread > 0.25} {
+        lappend misses [format "register spread %.3f ns over 0.25" $spread]
+    }
+    set values [lmap entry [dict get $groups "port registers"] { lindex $entry 1 }]
+    set port_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    if {$port_spread > 0.25} {
+        lappend misses [format "port register spread %.3f ns over 0.25" $port_spread]
+    }
+    if {$unclocked_spares} {
+        lappend misses "$unclocked_spares spare flops without a clock"
+    }
+    if {[dict exists $groups "spare flops"]} {
+        set with [concat $all [lmap entry [dict get $groups "spare flops"] { lindex $entry 1 }]]
+        set spare_spread [expr {[tcl::mathfunc::max {*}$with] - [tcl::mathfunc::min {*}$with]}]
+        if {$spare_spread > 0.25} {
+            lappend misses [format "spread with the spare flops %.3f ns over 0.25" $spare_spread]
+        }
+    }
+    foreach entry [dict get $groups memories] {
+        lassign $entry name value
+        set ahead [expr {$leaf_mean - $value}]
+        if {$ahead < 0.35 || $ahead > 0.65} {
+            lappend misses [format "%s %.3f ns ahead, outside 0.5 +/- 0.15" $name $ahead]
+        }
+    }
+    if {[llength $misses]} {
+        puts "FAIL clock_report: [join $misses {; }]"
+        exit 1
+    }
+    puts "PASS clock_report: registers within [format %.3f $spread] ns, port registers [format %.3f $port_spread] ns, memories 0.5 +/- 0.15 ns ahead"
+}

@@ -104,7 +104,7 @@ if {$total == 0} {
 # report
 set share [expr {double($gated) / $total}]
 puts [format "gated share: %d of %d flops (%.1f%%) behind clock gates, netlist %s" $gated $total [expr {100 * $share}] $netlist]
-puts [format "spare flops: %d, unclocked and left out; counted as ungated they would make the share %.1f%%" $spares \
+puts [format "spare flops: %d, clocked from the tree and left out; counted as ungated they make the share %.1f%%" $spares \
     [expr {100.0 * $gated / ($total + $spares)}]]
 puts "ungated flops by unit:"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $ungated] {

@@ -9,8 +9,6 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 NORTH = {"clk", "rst_n", "scan_en", "test_mode", "scan_in", "scan_out"}
-# the name prefix of the flow's spare cells (flow/settings.tcl)
-SPARE_PREFIX = "spare_"
 # sign-off's corner names
 CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 MODELS = {("func", "slow"), ("func", "fast"), ("shift", "slow")}
@@ -639,10 +637,7 @@ def check_timing(views, top, ports, sessions, status, args):
                    f"{len(unmatched)} warnings, such as {unmatched[0][:160]}" if unmatched else "none")
             setup = re.search(r"^check_setup\n(.*?)^end check_setup$", text, re.M | re.S).group(1)
             unconstrained = re.search(r"(\d+) unconstrained endpoints?", setup)
-            # the spare flops' clock pins are tied low on purpose; any other unclocked pin still fails
-            spare_clocks = [line for line in setup.splitlines() if re.match(rf"^\s+{re.escape(SPARE_PREFIX)}\S+/CLK$", line)]
-            spare_warning = f"Warning: There are {len(spare_clocks)} unclocked register/latch pins."
-            others = [line for line in setup.splitlines() if line.startswith("Warning") and line.strip() != spare_warning]
+            others = [line for line in setup.splitlines() if line.startswith("Warning")]
             record("sdc", f"{mode} at {corner}, unconstrained endpoints", not unconstrained and not others,
                    "none" if not unconstrained and not others else "; ".join(others)[:200])
             for limit, figure in (("max", "setup"), ("min", "hold")):
