@@ -53,11 +53,13 @@ edit                                          meaning
 ============================================  ===============================================
 ``net NAME``                                  creates a net
 ``add NAME MASTER PIN=NET ...``               a new gate of the kit cell ``MASTER``, mapped
-                                              onto a free spare of that master
+                                              onto the nearest free spare of that master
+``add NAME MASTER PIN=NET ... spare=SPARE``   the same gate, mapped onto the spare named
 ``connect INST/PIN NET``                      puts a pin on a net, off the net it was on
 ``disconnect INST/PIN``                       takes a pin off its net
 ``free INST``                                 takes a gate out of use: its outputs are left
-                                              open and its inputs go to a spare tie net
+                                              open and its inputs go to a spare tie net,
+                                              but a clock pin stays on its clock net
 ============================================  ===============================================
 
 An ``add`` names every input of the master and, as a rule, its output. A net
@@ -71,19 +73,35 @@ value              net
 ``high``           the nearest spare tie net that holds its pins high
 ``tree:INST/PIN``  a net of the buffer tree that drives ``INST/PIN``, with room for
                    one more load under the fanout limit of 8
+``keep``           the net that the pin is on already, for the clock pin of a spare
+                   flop alone (``CLK=keep``)
 =================  ===============================================================
 
-For a clock pin, ``tree:`` takes the leaf net of the reference pin's branch
-(the clock gate or the clock port above it) that lies nearest to the spare,
-has room for one more load and clocks its registers within the branch spread
-of 0.1 ns of the reference register, so that the new register's clock arrives
-with its neighbours'. A clock leaf whose pins would then span more than the
-clock reach of 600 um is passed over unless it has the clock spacing rule,
-since its driver cannot be made stronger in metal. For any other
-tree, it takes the net nearest to the spare that has room, between the
-buffers too. A spare flop's scan pins stay low (``SCD=low SCE=low``), so a
-used spare flop stays out of the scan chains, and its clear stays high
+The ``tree:`` form takes the net of the tree nearest to the spare that has
+room, between the buffers too, and serves the reset tree
+(``RESET_B=tree:INST/PIN``) and other buffered nets. A reference pin on a
+clock net is refused. A spare flop's scan pins stay low (``SCD=low SCE=low``),
+so a used spare flop stays out of the scan chains, and its clear stays high
 (``RESET_B=high``) for a register without a clear.
+
+Clock of a spare flop
+---------------------
+
+From release 1.5 each spare flop is clocked in the base masks, as a sink of
+the register tree (specification, section Clock network and ECO readiness).
+An ``add`` of a spare flop therefore writes ``CLK=keep``. Of the free spare
+flops whose clock pin is on a net of the clock network, the stage takes the
+one nearest to the centre of the other pins, and its clock pin keeps its net
+and its wire, so no clock net is routed again and no leaf takes a load. On a
+base whose spare flops are not clocked, the ``add`` is refused.
+
+No edit may put a pin onto a net of the clock network or take one off it,
+because the loads of the leaves are part of the tree's balance. A freed
+register therefore keeps its clock pin on its leaf, as a spare flop does.
+
+The ECO stage's own repairs follow the clock rule of the same section: clock
+cells are fixed before the repairs, compared after each, and the stage fails
+on a moved or changed clock cell.
 
 Spares
 ------
@@ -91,11 +109,11 @@ Spares
 Spares are the cells whose names start with ``spare_``, apart from the spare
 tie cells (``sg13g2_tielo`` and ``sg13g2_tiehi``), whose nets hold the
 spares' inputs low and the spare flops' clears high. A spare is free while
-its output drives no load. An ``add`` takes the free spare of
-its master that lies nearest to the centre of the pins already on the gate's
-nets, and its inputs leave the tie net for the nets named. The spare keeps its
-instance name, and the stage's report lists which spare each new gate took
-and where it lies.
+its output drives no load. An ``add`` takes the free spare of its master that
+lies nearest to the centre of the pins already on the gate's nets, or the
+spare that its ``spare=`` word names, and its inputs leave the tie net for the
+nets named. The spare keeps its instance name, and the stage's report lists
+which spare each new gate took and where it lies.
 
 Refusals
 --------
@@ -104,8 +122,15 @@ The stage stops with ``FAIL metal_eco:``, the edit and the reason, and writes
 no layout, on any of these:
 
 * an ``add`` whose master has no spare in the base, whose spares are all in
-  use, or whose nearest free spare lies more than 400 um from the centre of
-  its pins (the clusters stand on a grid of 400 by 300 um);
+  use, or whose spare, the nearest free one or the one named, lies more than
+  400 um from the centre of its pins (the clusters stand on a grid of 400 by
+  300 um);
+* an ``add`` whose ``spare=`` names no spare, a spare of another master or
+  one in use;
+* an ``add`` of a spare flop without ``CLK=keep``, or whose spare flop has its
+  clock pin on no clock net, and ``keep`` for any other pin or master;
+* an edit that would put a pin onto a net of the clock network or take one off
+  it, a ``tree:`` whose reference pin is on a clock net included;
 * an ``add`` of a name that is already a cell, which would be a change of
   master, and the edits ``resize``, ``swap``, ``move``, ``remove``,
   ``delete`` and ``place``;
@@ -122,10 +147,8 @@ The nets whose pins change, tie nets included, lose their wires and are routed
 again between ``global_route -start_incremental`` and ``-end_incremental``,
 then in detail, with antenna violations cured by metal bridges alone. Every
 other wire is left as it is, although the router may shift a neighbour to
-make way. A clock net that is routed again keeps its non-default rule, and a
-net above the clock leaves, or a leaf that then spans more than the clock
-reach, gets the clock spacing rule if it has none. Every cell is locked while
-the stage runs and no placement command is used. Where antenna violations
+make way. No clock net is among them. Every cell is locked while the stage
+runs and no placement command is used. Where antenna violations
 remain after the route, ``repair_antennas -jumper_only`` and a second route
 are tried, and the change is refused with the nets named if any remain.
 
@@ -147,8 +170,7 @@ report                              content
 ``15_metal_eco_*.rpt``              timing of the changed layout, as every stage
                                     reports it
 ``15_metal_eco_paths.rpt``          the worst setup and hold paths through each net
-                                    routed again, and the clock arrival and slew at
-                                    each sink of a clock net routed again
+                                    routed again
 ``15_metal_eco_limits.rpt``         slew, load and fanout violators
 ``15_metal_eco_drc*.rpt``           router markers
 ==================================  ==================================================
@@ -173,10 +195,10 @@ edited by hand (``scripts/netlist_change.py``). The derived change names the
 spares that the edited netlist rewires, and refuses a cell whose master
 changes. The stage proves nothing about the logic: the changed netlist must be
 proved equivalent to the changed RTL, as ``make equivalence-final`` does for
-the final netlist. A used spare flop is not in a scan chain. Where the clock
-and reset leaves near a spare are full, a new register's clock and clear come
-from the nearest net with room, which can lie hundreds of microns away: in the
-trial the clock came from a leaf 19 um from the spare flop on the release
-layout, and from one 644 um away on an earlier base. Sign-off's frozen check
-reads the base as a netlist, in which no net may have the name of a cell, so
-the spare tie nets carry names of their own (``spare_NN_tieMM_net``).
+the final netlist. A used spare flop is not in a scan chain. Where the reset
+leaves near a spare are full, a new register's clear comes from the nearest
+net of the reset tree with room, which can lie hundreds of microns away. A
+change derived from a netlist gives a new register ``CLK=keep``, whatever
+clock net the edited netlist names. Sign-off's frozen
+check reads the base as a netlist, in which no net may have the name of a
+cell, so the spare tie nets carry names of their own (``spare_NN_tieMM_net``).

@@ -120,6 +120,28 @@ set fanout_limit 8
 # are used
 set spare_distance 400
 
+# nets of the clock network
+# Each spare flop is a sink of the register tree in the base masks, so a flop goes into service with its clock
+# pin as it stands. No pin may join or leave a clock net, because that would change a leaf's load and delay.
+set clock_nets {}
+foreach net [clock_network_nets] {
+    dict set clock_nets [$net getName] 1
+}
+
+proc is_clock {net} {
+    expr {$net ne "NULL" && [dict exists $::clock_nets [$net getName]]}
+}
+
+proc keep_clock {iterm net edit} {
+    set was [$iterm getNet]
+    if {[is_clock $was]} {
+        refuse $edit "[pin_name $iterm] would leave the clock net [$was getName], whose pins the base masks fix"
+    }
+    if {[is_clock $net]} {
+        refuse $edit "[pin_name $iterm] would join the clock net [$net getName], whose pins the base masks fix"
+    }
+}
+
 proc loads {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -188,16 +210,6 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-proc net_span {net {extra {}}} {
-    set points [lmap iterm [$net getITerms] { centre $iterm }]
-    if {$extra ne ""} {
-        lappend points $extra
-    }
-    set xs [lmap point $points { lindex $point 0 }]
-    set ys [lmap point $points { lindex $point 1 }]
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
-
 proc spare_tie_net {level place edit} {
     set best ""
     foreach net [[ord::get_db_block] getNets] {
@@ -215,12 +227,7 @@ proc spare_tie_net {level place edit} {
 }
 
 # a net of the buffer tree that drives a pin
-# A clock pin takes the leaf of the reference pin's branch (the clock gate or the port above it) that lies
-# nearest to the gate, has room for one more load and clocks its registers within the branch spread of the
-# reference register, so that the new register's clock arrives with its neighbours'. A clock leaf whose pins
-# would then span more than the clock reach is passed over unless it has the spacing rule, because a
-# metal-only change cannot give its driver the sixteen-drive size that such a net takes. Any other tree, such as
-# the reset's, gives its nearest net with room, a net between its buffers too, since its leaves are mostly full.
+# A tree's leaves are mostly full, so the nearest net with room is taken, a net between its buffers too.
 proc buffer_output {iterm} {
     set inst [$iterm getInst]
     expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] ? [$inst findITerm X] : ""}
@@ -238,39 +245,15 @@ proc tree_nets {net} {
     return $nets
 }
 
-proc sink_arrival {net} {
-    set arrivals {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [buffer_output $iterm] eq ""} {
-            set arrival [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-            if {[string is double -strict $arrival]} {
-                lappend arrivals $arrival
-            }
-        }
-    }
-    expr {[llength $arrivals] ? [::tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : ""}
-}
-
 proc tree_net {reference place edit label} {
-    global clock_net_reach clock_branch_spread dbu fanout_limit
+    global dbu fanout_limit
     set net [$reference getNet]
-    set clock [expr {$net in [clock_network_nets]}]
     while {[set driver [driver_of $net]] ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         set net [[$driver findITerm A] getNet]
-    }
-    if {$clock} {
-        set above [clock_nets_above_leaves]
-        set wanted [get_property [get_pins [pin_name $reference]] arrival_max_rise]
     }
     set best ""
     foreach candidate [tree_nets $net] {
         if {[loads $candidate] >= $fanout_limit} continue
-        if {$clock} {
-            if {$candidate in $above} continue
-            if {[$candidate getNonDefaultRule] eq "NULL" && [net_span $candidate $place] > $clock_net_reach * $dbu} continue
-            set arrival [sink_arrival $candidate]
-            if {$arrival eq "" || abs($arrival - $wanted) > $clock_branch_spread} continue
-        }
         set near [tcl::mathfunc::min {*}[lmap iterm [$candidate getITerms] { distance [centre $iterm] $place }]]
         if {$best eq "" || $near < $nearest} {
             set best $candidate
@@ -278,13 +261,9 @@ proc tree_net {reference place edit label} {
         }
     }
     if {$best eq ""} {
-        refuse $edit "no net of the tree of [[$reference getNet] getName] has room for one more load[expr {$clock ? " within the branch spread" : ""}]"
+        refuse $edit "no net of the tree of [[$reference getNet] getName] has room for one more load"
     }
-    set text [format "%s: tree net %s, %.1f um from the gate" $label [$best getName] [expr {$nearest / double($dbu)}]]
-    if {$clock} {
-        append text [format ", registers clocked %+.3f ns from the reference" [expr {[sink_arrival $best] - $wanted}]]
-    }
-    note $text
+    note [format "%s: tree net %s, %.1f um from the gate" $label [$best getName] [expr {$nearest / double($dbu)}]]
     return $best
 }
 
@@ -314,6 +293,7 @@ proc attach {iterm net edit} {
     if {[$iterm getNet] eq $net} {
         return
     }
+    keep_clock $iterm $net $edit
     if {[$iterm isOutputSignal] && [llength [set others [drivers $net]]]} {
         refuse $edit "[$net getName] already has a driver, $others"
     }
@@ -383,28 +363,60 @@ foreach line $lines {
             }
 
             # pins of the gate, every input named
+            set flop [expr {[$master findMTerm SCD] ne "NULL"}]
+            set named ""
             set given {}
             foreach pair [lrange $words 3 end] {
                 if {![regexp {^([^=]+)=(.+)$} $pair -> pin value]} {
                     refuse $edit "$pair is not PIN=NET"
                 }
+                if {$pin eq "spare"} {
+                    set named $value
+                    continue
+                }
                 set mterm [$master findMTerm $pin]
                 if {$mterm eq "NULL" || [$mterm getSigType] in {POWER GROUND}} {
                     refuse $edit "$master_name has no signal pin $pin"
+                }
+                if {$flop && $pin eq "CLK" && $value ne "keep"} {
+                    refuse $edit "a spare flop is clocked in the base masks and needs CLK=keep, not CLK=$value"
+                }
+                if {$value eq "keep" && !($flop && $pin eq "CLK")} {
+                    refuse $edit "keep serves the CLK of a spare flop alone, not $pin of $master_name"
                 }
                 dict set given $pin $value
             }
             foreach mterm [$master getMTerms] {
                 if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
                 if {![dict exists $given [$mterm getName]]} {
-                    refuse $edit "input [$mterm getName] of $master_name is not named"
+                    set hint [expr {$flop && [$mterm getName] eq "CLK" ? ", and a spare flop needs CLK=keep" : ""}]
+                    refuse $edit "input [$mterm getName] of $master_name is not named$hint"
                 }
             }
 
-            # nearest free spare to the pins already on the gate's nets
+            # the spare named, or else the nearest free one, and a spare flop only where the base clocks it
+            set clocked [lmap inst $spares { expr {!$flop || [is_clock [[$inst findITerm CLK] getNet]] ? $inst : [continue]} }]
+            if {$named ne ""} {
+                set spare [$block findInst $named]
+                if {$spare eq "NULL" || ![is_spare $spare]} {
+                    refuse $edit "no spare $named"
+                }
+                if {[[$spare getMaster] getName] ne $master_name} {
+                    refuse $edit "$named is a [[$spare getMaster] getName], not a $master_name"
+                }
+                if {$spare ni $spares} {
+                    refuse $edit "$named is in use"
+                }
+                if {$spare ni $clocked} {
+                    refuse $edit "the CLK of $named is on no clock net, and CLK=keep needs a spare flop that the base clocks"
+                }
+                set clocked [list $spare]
+            } elseif {![llength $clocked]} {
+                refuse $edit "no free spare $master_name has its CLK on a clock net, and CLK=keep needs one that the base clocks"
+            }
             set points {}
             dict for {pin value} $given {
-                if {$value in {low high} || [string match tree:* $value]} continue
+                if {$value in {low high keep} || [string match tree:* $value]} continue
                 set net [find_net $value $edit]
                 foreach iterm [$net getITerms] {
                     lappend points [centre $iterm]
@@ -419,7 +431,7 @@ foreach line $lines {
             set x [expr {round(double([::tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]]) / [llength $points])}]
             set y [expr {round(double([::tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]]) / [llength $points])}]
             set spare ""
-            foreach inst $spares {
+            foreach inst $clocked {
                 set far [distance [centre $inst] [list $x $y]]
                 if {$spare eq "" || $far < $nearest} {
                     set spare $inst
@@ -427,6 +439,10 @@ foreach line $lines {
                 }
             }
             if {$nearest > $spare_distance * $dbu} {
+                if {$named ne ""} {
+                    refuse $edit [format "%s lies %.0f um from the centre of its pins, farther than %.0f um" \
+                        $named [expr {$nearest / double($dbu)}] $spare_distance]
+                }
                 refuse $edit [format "no free spare %s within %.0f um of the centre of its pins, the nearest lies %.0f um from it" \
                     $master_name $spare_distance [expr {$nearest / double($dbu)}]]
             }
@@ -437,7 +453,9 @@ foreach line $lines {
             set connections {}
             dict for {pin value} $given {
                 set iterm [$spare findITerm $pin]
-                if {$value in {low high}} {
+                if {$value eq "keep"} {
+                    set net [$iterm getNet]
+                } elseif {$value in {low high}} {
                     if {[$iterm isOutputSignal]} {
                         refuse $edit "output $pin cannot be tied"
                     }
@@ -450,6 +468,10 @@ foreach line $lines {
                     if {[$reference getNet] eq "NULL"} {
                         refuse $edit "[string range $value 5 end] is not connected"
                     }
+                    if {[is_clock [$reference getNet]]} {
+                        refuse $edit "[string range $value 5 end] is on the clock net [[$reference getNet] getName],\
+                            whose pins the base masks fix"
+                    }
                     set net [tree_net $reference $place $edit "add $name, $pin"]
                     attach $iterm $net $edit
                 } else {
@@ -460,6 +482,7 @@ foreach line $lines {
             }
             foreach iterm [$spare getITerms] {
                 if {[$iterm isOutputSignal] && ![dict exists $given [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+                    keep_clock $iterm NULL $edit
                     $iterm disconnect
                 }
             }
@@ -486,6 +509,7 @@ foreach line $lines {
             if {[$iterm getNet] eq "NULL"} {
                 refuse $edit "[lindex $words 1] is not connected"
             }
+            keep_clock $iterm NULL $edit
             touch_inst [$iterm getInst]
             note "disconnect [lindex $words 1] from [[$iterm getNet] getName]"
             $iterm disconnect
@@ -503,14 +527,15 @@ foreach line $lines {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
                 if {[$iterm isOutputSignal]} {
                     if {[$iterm getNet] ne "NULL"} {
+                        keep_clock $iterm NULL $edit
                         $iterm disconnect
                     }
-                } elseif {[$iterm isInputSignal]} {
+                } elseif {[$iterm isInputSignal] && ![is_clock [$iterm getNet]]} {
                     attach $iterm [spare_tie_net low [centre $inst] $edit] $edit
                 }
             }
             lappend freed [$inst getName]
-            note "free [$inst getName]: output open, inputs on spare ties"
+            note "free [$inst getName]: output open, inputs on spare ties, a clock pin on its clock net"
         }
         resize - swap - move - remove - delete - place {
             refuse $edit "a [lindex $words 0] changes the base layers"
@@ -559,23 +584,6 @@ dict for {name net} $touched {
 }
 foreach object [concat [dict values $held] [dict values $held_nets]] {
     $object setDoNotTouch 1
-}
-
-# clock nets keep the spacing rule of the tree
-set clock_rule [$block findNonDefaultRule clock_spacing]
-set clock_nets [clock_network_nets]
-set above [clock_nets_above_leaves]
-dict for {name net} $touched {
-    if {$net ni $clock_nets} continue
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" && ($net in $above || [net_span $net] > $clock_net_reach * $dbu)} {
-        if {$clock_rule eq "NULL"} {
-            refuse $name "the base has no clock spacing rule to give this clock net"
-        }
-        $net setNonDefaultRule $clock_rule
-        set rule $clock_rule
-    }
-    note "clock net $name routed again, rule [expr {$rule eq "NULL" ? "none" : [$rule getName]}]"
 }
 
 # routes of the changed nets alone
@@ -657,21 +665,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set out [open $reports/${stage}_paths.rpt w]
 dict for {name net} $touched {
     if {[tie_level $net] ne "none" || ![llength [drivers $net]] || ![loads $net]} continue
-    if {$net in $clock_nets} {
-        set arrivals {}
-        set slews {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [get_pins [pin_name $iterm]]
-            lappend arrivals [get_property $pin arrival_max_rise]
-            lappend slews [get_property $pin slew_max]
-            puts $out [format "clock %s: %s arrival %.3f ns, slew %.3f ns" $name [pin_name $iterm] {*}[lrange $arrivals end end] \
-                {*}[lrange $slews end end]]
-        }
-        note [format "clock net %s at func_slow: sinks clocked %.3f to %.3f ns, worst slew %.3f ns" $name \
-            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [tcl::mathfunc::max {*}$slews]]
-        continue
-    }
     with_output_to_variable text {
         report_checks -path_delay min_max -through [get_nets [string map {[ \\[ ] \\]} $name]] \
             -format full_clock_expanded -digits 3

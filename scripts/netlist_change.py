@@ -100,6 +100,9 @@ edits += [f"free {name}" for name in sorted(old_cells.keys() - new_cells.keys())
 edits += connects
 for name in sorted(new_cells.keys() - old_cells.keys()):
     master, pins = new_cells[name]
+    # a new register takes a spare flop, which the base clocks already
+    if "SCD" in pins and "CLK" in pins:
+        pins = dict(pins, CLK="keep")
     edits.append(f"add {name} {master} " + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())))
 
 print(f"# from {old_path} to {new_path}")
