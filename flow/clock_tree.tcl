@@ -471,7 +471,8 @@ file mkdir $reports
 set out [open $reports/clock_tree_arrivals.txt w]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} continue
+    set ref [get_property $cell ref_name]
+    if {[get_property $cell is_macro] || [string match RM_* $ref] || $ref eq "sg13g2_slgcp_1"} continue
     puts $out [format "%s %.4f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
 }
 close $out

@@ -283,6 +283,6 @@ proc route_globally {{congestion_report ""}} {
 proc repair_after_tree {} {
     global design_slew_margin design_cap_margin setup_margin hold_margin
     repair_design -slew_margin $design_slew_margin -cap_margin $design_cap_margin
-    repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+    repair_timing -setup -setup_margin $setup_margin -phases LEGACY
     repair_timing -hold -hold_margin $hold_margin
 }
