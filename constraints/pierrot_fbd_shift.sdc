@@ -15,6 +15,12 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# spare clusters
+# The two spare flops of a cluster are clocked through the cluster's gate, whose enable stays tied low
+# until a change in metal ties it high. The gate is timed open, as it then is, so that the tree is built,
+# balanced and checked through it.
+set_case_analysis 1 [get_pins -quiet spare_*_gate/GATE]
+
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

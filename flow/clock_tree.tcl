@@ -55,8 +55,9 @@ foreach gate $clock_gates {
 }
 puts "clock tree: [llength $clock_gates] clock gates placed at their loads"
 
-# The spare flops are sinks like every register, so the builder and the balance may move their clock pins
-# onto new nets; they are kept from the repairs again at the end of the stage.
+# The spare flops hang behind their clusters' gates, which the builder takes like the others, and the
+# balance may put a delay between gate and flops; they are kept from the repairs again at the end of the
+# stage.
 set spare_flops [lmap inst [$block getInsts] {
     expr {[string match ${spare_prefix}* [$inst getName]] && [$inst findITerm SCD] ne "NULL" ? $inst : [continue]}
 }]
@@ -255,6 +256,13 @@ proc inside {gate} {
     return $found
 }
 
+# The spare clusters' gates are balanced with the others, and their delays stand behind them, where they
+# switch only once a change opens the gate.
+set spare_gates [lmap inst [$block getInsts] {
+    expr {[string match ${spare_prefix}*_gate [$inst getName]] ? $inst : [continue]}
+}]
+set balanced_gates [concat $clock_gates $spare_gates]
+
 set port_net [[$block findBTerm clk] getNet]
 set root [lindex [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
 set root_net [[$root findITerm X] getNet]
@@ -262,13 +270,13 @@ set delay_cells {}
 for {set round 1} {$round <= 12} {incr round} {
     set below {}
     set means {}
-    foreach gate $clock_gates {
+    foreach gate $balanced_gates {
         lassign [branch_loads [[$gate findITerm GCLK] getNet]] flops gates
         dict set below $gate $gates
         dict set means $gate [expr {[llength $flops] ? [mean_arrival $flops] : 0.0}]
     }
     set groups [lmap group [free_groups $root_net] { list clk $group }]
-    foreach gate $clock_gates {
+    foreach gate $balanced_gates {
         if {[llength [dict get $below $gate]]} {
             lappend groups {*}[lmap group [free_groups [[$gate findITerm GCLK] getNet]] { list $gate $group }]
         }
@@ -281,7 +289,7 @@ for {set round 1} {$round <= 12} {incr round} {
     # Gates go from the root down. A gate whose branch moved in this round waits for the next one, with
     # every gate behind it.
     set inner_gates [concat {*}[dict values $below]]
-    set order [lmap gate $clock_gates { expr {$gate in $inner_gates ? [continue] : $gate} }]
+    set order [lmap gate $balanced_gates { expr {$gate in $inner_gates ? [continue] : $gate} }]
     for {set index 0} {$index < [llength $order]} {incr index} {
         lappend order {*}[dict get $below [lindex $order $index]]
     }
@@ -452,7 +460,7 @@ global_connect
 foreach flop $spare_flops {
     $flop setDoNotTouch 1
 }
-puts "clock tree: [llength $spare_flops] spare flops on the register tree"
+puts "clock tree: [llength $spare_flops] spare flops behind [llength $spare_gates] cluster gates on the register tree"
 
 # clock nets routed over the reach as the stage leaves them, for comparison with the routed block
 foreach {name length} [routed_lengths [clock_network_nets]] {
@@ -460,7 +468,7 @@ foreach {name length} [routed_lengths [clock_network_nets]] {
         set net [$block findNet $name]
         set rule [$net getNonDefaultRule]
         puts [format "clock tree: %s routed %.0f um, rule %s, driver %s" $name $length \
-            [expr {$rule eq "NULL" ? "none" : [$rule getName]}] [[[driver_of $net] getMaster] getName]]
+            [expr {$rule eq "NULL" ? "none" : [$rule getName]}] [expr {[driver_of $net] eq "" ? "port" : [[[driver_of $net] getMaster] getName]}]]
     }
 }
 

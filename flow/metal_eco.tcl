@@ -121,8 +121,9 @@ set fanout_limit 8
 set spare_distance 400
 
 # nets of the clock network
-# Each spare flop is a sink of the register tree in the base masks, so a flop goes into service with its clock
-# pin as it stands. No pin may join or leave a clock net, because that would change a leaf's load and delay.
+# Each spare flop hangs behind its cluster's clock gate in the base masks, so a flop goes into service with its
+# clock pin as it stands once the change ties the gate's enable high. No pin may join or leave a clock net,
+# because that would change a leaf's load and delay.
 set clock_nets {}
 foreach net [clock_network_nets] {
     dict set clock_nets [$net getName] 1

@@ -63,7 +63,8 @@ set thread_count 8
 
 # spare cells
 # A cluster holds the functions that a metal-only change would need, the common gates at two drives,
-# with two scan flops and a clock gate of the kinds the design uses (run record Spare cells).
+# with two scan flops and a clock gate of the kinds the design uses (run record Spare cells); the clock
+# gate clocks the two flops.
 set spare_prefix spare_
 set spare_cluster {
     sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_2 sg13g2_buf_8

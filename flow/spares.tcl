@@ -2,9 +2,10 @@
 # Clusters of spare cells stand on a grid over the rows, and at each memory's pin edge, in each lane and
 # the command parser and beside the output registers, so that a change of logic after the base masks can
 # be made in metal. Inputs are tied low on shared tie cells and the flops' clears high, outputs are left
-# open, and the cells are fixed and kept from every repair. The spare flops hang on the clock as sinks of
-# the register tree, so that one goes into service without a change of the clock network; they stay out
-# of the scan chains (specification, section Clock network and ECO readiness).
+# open, and the cells are fixed and kept from every repair. The spare flops hang behind a clock gate of
+# their cluster, whose clock pin is a sink of the register tree and whose enable is tied low, so that they
+# draw no clock power and one goes into service without a change of the clock network once the enable is
+# tied high; they stay out of the scan chains (specification, section Clock network and ECO readiness).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,6 +36,8 @@ foreach master $masters {
         }
     }
 }
+# the flops' gate takes the clock on its clock pin
+incr inputs -1
 set ties [expr {($inputs + $tie_fanout - 1) / $tie_fanout}]
 for {set tie 0} {$tie < $ties} {incr tie} {
     set shortest [lsearch -exact $widths [tcl::mathfunc::min {*}$widths]]
@@ -183,7 +186,9 @@ foreach target $targets {
         set x $x0
         foreach master [lindex $rows $row] {
             set name ${spare_prefix}${cluster}_[format %02d [llength $cells]]
-            if {$master eq $tie_master} {
+            if {[$master getName] eq "sg13g2_slgcp_1" && [lsearch -glob [lmap cell $cells {$cell getName}] *_gate] < 0} {
+                set name ${spare_prefix}${cluster}_gate
+            } elseif {$master eq $tie_master} {
                 set name ${spare_prefix}${cluster}_tie[format %02d [llength $cells]]
             } elseif {$master eq $high_master} {
                 set name ${spare_prefix}${cluster}_high[format %02d [llength $cells]]
@@ -205,6 +210,7 @@ foreach target $targets {
     set high [lmap inst $cells { expr {[$inst getMaster] eq $high_master ? $inst : [continue]} }]
     set pins {}
     set clears {}
+    set flop_clocks {}
     foreach inst $cells {
         if {[$inst getMaster] in [list $tie_master $high_master]} continue
         foreach iterm [$inst getITerms] {
@@ -212,11 +218,19 @@ foreach target $targets {
             if {[[$iterm getMTerm] getName] eq "RESET_B"} {
                 lappend clears $iterm
             } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm SCD] ne "NULL"} {
+                lappend flop_clocks $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match *_gate [$inst getName]]} {
                 $iterm connect $clock_net
             } else {
                 lappend pins $iterm
             }
         }
+    }
+    set gate [lsearch -inline -glob [lmap cell $cells {$cell getName}] *_gate]
+    set net [odb::dbNet_create $block ${spare_prefix}${cluster}_clock]
+    [[$block findInst $gate] findITerm GCLK] connect $net
+    foreach iterm $flop_clocks {
+        $iterm connect $net
     }
     set net [odb::dbNet_create $block [$high getName]_net]
     [$high findITerm L_HI] connect $net

@@ -69,6 +69,7 @@ proc trace {net} {
 set total 0
 set gated 0
 set spares 0
+set spares_gated 0
 set ungated [dict create]
 set strays [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -77,6 +78,11 @@ foreach pin [all_registers -clock_pins] {
     if {[string match sg13g2_slgcp_* $ref] || [string match RM_IHPSG13_* $ref]} continue
     if {[string match ${spare_prefix}* [get_full_name $cell]]} {
         incr spares
+        set net [get_nets -quiet -of_objects $pin]
+        lassign [expr {$net eq "" ? {undriven 0} : [trace $net]}] origin behind_gate
+        if {$origin eq "clk" && $behind_gate} {
+            incr spares_gated
+        }
         continue
     }
     incr total
@@ -104,8 +110,8 @@ if {$total == 0} {
 # report
 set share [expr {double($gated) / $total}]
 puts [format "gated share: %d of %d flops (%.1f%%) behind clock gates, netlist %s" $gated $total [expr {100 * $share}] $netlist]
-puts [format "spare flops: %d, clocked from the tree and left out; counted as ungated they make the share %.1f%%" $spares \
-    [expr {100.0 * $gated / ($total + $spares)}]]
+puts [format "spare flops: %d, %d of them behind clock gates, left out; counted in they make the share %.1f%%" $spares \
+    $spares_gated [expr {100.0 * ($gated + $spares_gated) / ($total + $spares)}]]
 puts "ungated flops by unit:"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $ungated] {
     puts [format "    %-28s %5d" $unit $count]
