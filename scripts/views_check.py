@@ -637,7 +637,11 @@ def check_timing(views, top, ports, sessions, status, args):
                    f"{len(unmatched)} warnings, such as {unmatched[0][:160]}" if unmatched else "none")
             setup = re.search(r"^check_setup\n(.*?)^end check_setup$", text, re.M | re.S).group(1)
             unconstrained = re.search(r"(\d+) unconstrained endpoints?", setup)
-            others = [line for line in setup.splitlines() if line.startswith("Warning")]
+            # The constraints time each spare cluster's gate open over the tie that holds its enable low, which
+            # the timer reports once a gate; any other conflict of a constraint with a constant still fails.
+            others = [line for line in setup.splitlines() if line.startswith("Warning")
+                      and not re.fullmatch(r"Warning 1521: propagated logic value 0 differs from constraint value of 1"
+                                           r" on pin spare_\d+_gate/GATE\.", line.strip())]
             record("sdc", f"{mode} at {corner}, unconstrained endpoints", not unconstrained and not others,
                    "none" if not unconstrained and not others else "; ".join(others)[:200])
             for limit, figure in (("max", "setup"), ("min", "hold")):
