@@ -550,18 +550,19 @@ if {!$count} {
     refuse $change_file "the change holds no edit"
 }
 
-# A spare flop in use must see its cluster's gate open: the base ties the gate's enable low, and the change
-# ties it high.
-dict for {name entry} $used {
-    set spare [$block findInst [lindex $entry 0]]
-    if {[$spare findITerm SCD] eq "NULL"} continue
+# A spare flop in use, whether an add took it or connect edits wired it, must see its cluster's gate open:
+# the base ties the gate's enable low, and the change ties it high.
+set taken [lmap entry [dict values $used] { lindex $entry 0 }]
+foreach spare [$block getInsts] {
+    set name [$spare getName]
+    if {![is_spare $spare] || [$spare findITerm SCD] eq "NULL" || ([is_free $spare] && $name ni $taken)} continue
     set driver [driver_of [[$spare findITerm CLK] getNet]]
     while {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         set driver [driver_of [[$driver findITerm A] getNet]]
     }
     if {$driver ne "" && [[$driver getMaster] getName] eq "sg13g2_slgcp_1"
             && [tie_level [[$driver findITerm GATE] getNet]] eq "low"} {
-        refuse "add $name" "[$driver getName], the gate that clocks [$spare getName], has its enable tied low; connect\
+        refuse $name "[$driver getName], the gate that clocks [$spare getName], has its enable tied low; connect\
             [$driver getName]/GATE to a high tie net"
     }
 }
