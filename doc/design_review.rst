@@ -22,6 +22,7 @@ and the integration notes, before the layout runs. DR-32 to DR-39 come from a
 reading of the plan for release 1.5's clock network and ECO rules
 (specification, section Clock network and ECO readiness) beside the
 integration notes and the layout of release 1.4, before the layout runs.
+DR-40 comes from the power breakdown of run ``clock-final``.
 Severity S is serious and M minor. The fixes are part of the
 specification.
 
@@ -373,18 +374,25 @@ specification.
        infinity, so the branch balance would put a delay buffer behind every
        spare gate in each of its twelve rounds, and no check could see the
        flops balanced.
-     - The spare flops hang on the register tree directly, as sinks of their
-       own, and the cluster's spare clock gate stays a free spare.
-     - the clock tree stage's log (80 spare flops on the tree) and the
-       clock report's group of spare flops on run ``clock-final``
+     - Both modes' constraints time each cluster gate open by case analysis
+       on its enable, as it is once a spare flop is in service, and the
+       balance takes the cluster gates with the design's gates. Run
+       ``clock-final`` hung the spare flops on the tree directly instead,
+       which cost 0.69 mW (DR-40).
+     - the clock report's group of spare flops on runs ``spare-gated-tie``
+       (no arrival) and ``spare-gated`` (80 flops clocked, within the
+       register spread)
    * - DR-34
      - S
      - A spare flop behind its cluster's gate, once in service, would land
        a gate delay (0.26 to 0.29 ns at the slow corner) after the leaf,
        beyond the register spread, and metal alone could not move it.
-     - As DR-33: the spare flops are balanced with the registers, and the
-       clock report holds them to the register spread.
-     - the clock report on run ``clock-final`` and the metal-only ECO trial
+     - The balance takes the cluster gates with the others and puts its delay
+       behind a gate that is early, and the clock report holds the spare
+       flops to the register spread.
+     - the clock report on runs ``spare-gated-case`` (gates left out of the
+       balance, flops 0.28 ns early) and ``spare-gated``, and the metal-only
+       ECO trial
    * - DR-35
      - S
      - The kit's vias on the platform's wire values, which are 1.3 to 5 times
@@ -429,9 +437,19 @@ specification.
      - The plan put the spare flops behind the cluster's gate while the flow
        tied them to the clock net, and three own checks still let the spare
        flops go unclocked by name.
-     - The plan and the flow agree (DR-33). The flow check of constraints and
-       the views' read-back no longer exempt any unclocked pin.
-     - ``make flow-ci`` and ``make views-check`` on run ``clock-final``
+     - The plan and the flow agree (DR-33), and the constraints time the
+       cluster gates open. The flow check of constraints and the views'
+       read-back no longer exempt any unclocked pin.
+     - ``make flow-ci`` and ``make views-check`` on run ``spare-gated``
+   * - DR-40
+     - S
+     - Found on run ``clock-final``: the 80 spare flops on the free tree
+       switch at every edge. They drew 0.402 mW, and the 13 leaves that
+       drove only them 0.286 mW more, which took the standard cells with the
+       clock network to 34.255 mW against 33.5 mW.
+     - The flops hang behind their cluster's gate, held shut until a change
+       ties its enable high (DR-33).
+     - ``make power-breakdown`` on runs ``clock-final`` and ``spare-gated``
 
 The throughput goal has almost no slack. A 1920-wide frame of R tile rows
 takes ``(R - 1) x 640 + 480`` cycles from its first to its last beat at full

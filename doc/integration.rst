@@ -8,48 +8,34 @@ Its ports, command set and the outcomes where requests meet are described in
 the Pierrot-FBD interface description, and its internal design in the
 Pierrot-FBD specification.
 
-Release 1.4 keeps release 1.3's outline, pins and RTL, so it takes the place
-of release 1.3 in the SoC floorplan. It adds spare cells in the base layers
-(section Spare cells), decap cells placed before detailed routing (section
-Decoupling) and a metal-only ECO stage (section Metal-only ECO). It also
-recovers the standard-cell area that the hold repair at the ports took on
-release 1.3 (run record Area at the port hold repair). On run ``spare-reset``,
-``make cell-area`` gives 794,115.7 um2 of standard cells with the spares,
-decap cells and fill apart, within release 1.1's 799,376 um2, where run
-``clock-long`` had 800,341 um2.
+Release 1.5 keeps release 1.4's outline, pins, RTL and spare clusters, so it
+takes the place of release 1.4 in the SoC floorplan. It balances the clock
+tree on the kit's via and sheet resistances, routes long clock nets with room
+against crosstalk, clocks every spare flop behind its cluster's clock gate
+(section Spare cells), and keeps the clock network fixed through the ECO
+(section Metal-only ECO). Both modes' constraints add one case analysis, which
+times the cluster gates open (section Spare cells).
 
-Release 1.4 delivers the layout of run ``spare-reset``, and unless another run
-is named, the figures below are of that run. Its whole sign-off ran by ``make
-signoff`` with ``SIGNOFF_FLAGS=--record`` on commit df0e58a and ended in
-``SIGNOFF PASS pierrot_fbd: 29 passed``, the outline and power goals included.
-The project's own measurements followed in the same run of ``make signoff``.
-All of them passed but the crosstalk check, which finds two clock nets that
-move by more than the specification's limit of 0.2 of the supply (section
-Crosstalk and antennas). The clock report gives a register spread of 0.363 ns
-at the slow corner, over the project's 0.25 ns (section Clock). Both misses
-are listed in the sign-off's pending list. The views were written, and their
-read-back failed on 4 of its 806 items, the unclocked clock pins of the 80
-spare flops, so the run of ``make signoff`` stopped before the clock report
-and the final equivalence check. The read-back was mended to leave the spare
-flops' pins out (commit f0e9990) and, run again on the same views, found all
-806 items in agreement. The release run of release 1.4 runs the whole of
-``make signoff`` again (run record Release 1.4). That run, ``release-1.4``
-from a fresh clone of commit 18e3f09, rebuilt the layout of spare-reset byte
-for byte and ended in ``SIGNOFF PASS pierrot_fbd: 30 passed`` with the
-release bars.
+Release 1.5 delivers the layout of run ``spare-gated``. Its whole sign-off ran
+by ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on commit 2e38a9c and
+ended in ``SIGNOFF PASS pierrot_fbd: 29 passed``, the outline and power goals
+included, and every own measurement passed. The register clock spread is
+0.198 ns at the slow corner, within the project's 0.25 ns, the worst net of
+the crosstalk check moves by 0.191 of the supply against 0.2, the standard
+cells with the clock network take 33.354 mW at full load against 33.5 mW, and
+``make cell-area`` gives 793,074.2 um2 of standard cells with the spares,
+decap cells and fill apart, within release 1.1's 799,376 um2.
 
-Run ``spare-reset`` is run ``spare-final`` with one change in the placed
-stage. A reset net to clear pins whose pins span more than 300 um takes the
-reset spacing rule and an eight-drive driver, which applies to 8 nets. On run
-``spare-final`` the crosstalk check had failed on such a reset net, which
-moved by 0.211 of the supply at the fast corner, and the rule cures it.
+The sections Spare cells and Metal-only ECO, and this introduction, give the
+figures of run ``spare-gated``. The other sections were not renewed for
+release 1.5: their figures name the run that gave them, mostly release 1.4's
+``spare-reset`` or ``spare-final``, and the release notes give release 1.5's
+own figures for timing, power, IR drop, crosstalk and the clock spread.
 
-Run ``spare-final`` repeats the ECO and final stages of run ``spare-ties``
-with the flow's extraction taking the kit's via resistances, as sign-off does
-(commit db5fcaf). The whole sign-off of run ``spare-ties``, on commit 9593baa,
-failed its ``slack`` check on hold by 0.009 ns at the fast corner on two scan
-paths of the tile buffer, which the flow had read at +0.081 ns, and that
-layout was not taken.
+Release 1.4 delivered the layout of run ``spare-reset``, whose whole sign-off
+ended in ``SIGNOFF PASS pierrot_fbd: 29 passed`` and which the release run
+``release-1.4`` rebuilt byte for byte (run record Release 1.4). It failed the
+crosstalk check on two clock nets and the register spread.
 
 Release 1.3 delivered the layout of run ``clock-long``, whose whole sign-off
 ended in ``SIGNOFF PASS pierrot_fbd: 29 passed`` and which the release run
@@ -66,9 +52,14 @@ needs the routed layout with its extracted parasitics, and the GDS comes from
 ``make gds``. ``make signoff`` runs it after the sign-off run and then reads
 the views back in fresh sessions (``make views-check``). On run ``clock-long``
 all 806 items of the read-back agreed. On run ``spare-reset`` all 806 agreed
-too, once the read-back left out the 80 spare flops, whose clock pins are
-tied low on purpose; a register of the design with its clock tied low still
-fails it. Since
+too, once the read-back left out the 80 spare flops, whose clock pins were
+tied low on purpose. From release 1.5 the spare flops are clocked and the
+read-back leaves out no clock pin. On run ``spare-gated`` the read-back first failed on 4 items, the
+timer's warning at each cluster gate's enable, which the constraints time
+open against its tie (section Spare cells). The read-back now accepts that
+warning on those pins alone, and a case analysis against any other constant
+still fails it; run again on the same views it found all 806 items in
+agreement. Since
 release 1.2 the read-back also holds the size and pins of the LEF abstract to
 the pin reference of release 1.1, so a pin that is moved, added or lost fails
 it. The pin table of this document is regenerated from the LEF abstract by
@@ -801,10 +792,10 @@ are the cells of the clock network, of the lanes and of the port registers,
 cells, those nearest such a cell are kept up to the total, and the others
 make way for plain filler cells. The fill stage's log puts every decap cell
 within 40.0 um of one. The map ``doc/spares_decaps.png``, drawn by
-``scripts/cell_map.py`` from the final DEF of run ``spare-final``, shows the
-decap cells in blue and the spare clusters in red over the placement. It was
-not drawn again for run ``spare-reset``, whose spares stand in the same
-places.
+``scripts/cell_map.py`` from the final DEF of run ``spare-gated``, shows the
+decap cells in blue and the spare clusters in red over the placement. On run
+``spare-gated`` the fill stage placed 46,763 decap cells of 1,550.0 pF in
+560,223.2 um2, within 40.0 um of one of 5,588 such cells.
 
 Their cost is leakage. From the run record's figures for each cell, the 46,853
 decap cells leak 35.0 uW at the typical corner (1.2 V, 25 C), 8.7 uW at the
@@ -1192,73 +1183,77 @@ Spare cells
 
 The base layers hold 40 clusters of spare cells, so that a logic change found
 after the base masks are made can be done in the metal and via layers alone.
-Every cluster holds the same 35 cells on three rows, 24 cells of logic and 11
+Every cluster holds the same 34 cells on three rows, 24 cells of logic and 10
 tie cells. The logic is made of the kit's common gates, mostly at one drive
 and some at two, two inverters and two buffers, two muxes, two scan flops
-with a clear pin (``sg13g2_sdfrbpq_1``, the design's own register) and a
-clock gate (``sg13g2_slgcp_1``). A spare's name is ``spare_`` followed by its
-cluster and a suffix, for example ``spare_07_12`` for the XOR gate of cluster
-``07``, and the first table below gives the suffixes.
+with a clear pin (``sg13g2_sdfrbpq_1``, the design's own register) and the
+clock gate that clocks them (``sg13g2_slgcp_1``). A spare's name is
+``spare_`` followed by its cluster and a suffix, for example ``spare_07_12``
+for a gate of cluster ``07`` and ``spare_07_gate`` for its clock gate, and the
+first table below gives the suffixes.
 
 The clusters stand at the points of a grid of 400 by 300 um over the core (24),
 at the pin edge of each memory (6), along the south band beside the port
 registers (6), and at the register centre of the command parser and of each
 lane (4). Every register lies within 339.4 um of a cluster, measured along x
 and y between their centres, against the placed stage's bound of 350 um. The
-1,400 spare cells take 18,724.6 um2. The map ``doc/spares_decaps.png`` shows
+1,360 spare cells take 18,434.3 um2. The map ``doc/spares_decaps.png`` shows
 them in red (section Decoupling).
 
-Every input of a spare is tied. The flops' clear pins are held high by the
-cluster's ``sg13g2_tiehi``, and every other input is held low by one of its
-ten ``sg13g2_tielo``, each of which drives six inputs at most. The outputs are
-left open. A spare flop is thus a register without a clear whose clock is held
-low, and the spare flops and the clock gate are on no clock net and in no scan
-chain. The spare cells are fixed, and they and their tie nets are
-``dont_touch``, so no repair of the flow sizes, buffers, moves or removes
-them.
+The cluster's clock gate has its clock pin on the register tree and its
+enable and scan enable tied low, and its output clocks the cluster's two
+flops. Both modes' constraints time the gate open (``set_case_analysis 1`` on
+``spare_*_gate/GATE``), so the tree is built and balanced through it and every
+timer sees the spare flops clocked, while in silicon the gate stays shut and
+the flops draw no clock power. A timing view or an SoC run that reads the
+block's netlist with these constraints times the spare flops too; they have
+no path but their clock. The flops' clear pins are held high by the cluster's
+``sg13g2_tiehi``, and every other input is held low by one of its nine
+``sg13g2_tielo``, each of which drives six inputs at most. The outputs are
+left open. The spare cells are in no scan chain, and they and their tie nets
+are fixed and ``dont_touch``, so no repair of the flow sizes, buffers, moves
+or removes them.
 
 A metal-only change uses the spares by these rules.
 
 * Every new gate is the free spare of its master nearest the pins that it
-  joins. A spare is free while its output drives no load.
-* The clock pin of a used flop joins the nearest clock leaf net of the wanted
-  branch that drives fewer than eight loads, so that its clock arrives with
-  its neighbours'. The second table gives the nearest such leaf of any branch
-  to each cluster. On run ``spare-reset`` 751 leaves drive fewer than eight
-  loads, where run ``spare-final`` had 568.
-* A used flop that needs a clear takes it from a spare buffer. One clear pin
-  of a full reset net is moved to the buffer's output, and the buffer's input
-  takes its place on that net, so the buffer drives both clear pins and the
-  reset net keeps its eight loads. Only 8 reset buffers drive fewer than
-  eight loads. A flop used without a clear keeps its clear tied high.
+  joins, or the spare that the change names. A spare is free while its
+  output drives no load.
+* A used spare flop keeps its clock pin where it is (``CLK=keep``), and the
+  change ties its cluster gate's enable to the cluster's high tie net. The
+  flop's clock then arrives as the constraints have always timed it, within
+  the register spread, and no clock net is routed again. The cluster's other
+  flop starts to clock as well and stays free.
+* A used flop that needs a clear takes it from a reset buffer with a free
+  load, or from a spare buffer: one clear pin of a full reset net is moved to
+  the buffer's output, and the buffer's input takes its place on that net, so
+  the buffer drives both clear pins and the reset net keeps its eight loads.
+  Only 8 reset buffers drive fewer than eight loads. A flop used without a
+  clear keeps its clear tied high.
 * The scan pins of a used flop stay tied low. It stays out of the scan
   chains, whose lengths do not change, and its register is not covered by
   scan.
+* The cluster's clock gate serves its flops, so a change that needs a new
+  clock gate needs new base masks.
 * A gate that the change frees has its output left open and its inputs tied
   low on the tie cells of its cluster, or of the nearest cluster for a gate
   of the design. Each tie cell has at least two of its eight loads free for
-  this.
+  this. A freed register keeps its clock pin on its leaf.
 * No net may drive more than eight loads, the kit's fanout limit.
 * The change is made with the flow's metal-only ECO stage, and the changed
   layout must pass the stage's base-layer XOR and the whole sign-off (section
   Metal-only ECO).
 
 The tables below are generated by ``scripts/spare_table.py`` from the final
-DEF of run ``spare-final``. Distances run along x and y from a cluster's lower
-left corner to the driver. The spares stand in the same places on run
-``spare-reset``, and so does the first table. The second table does not
-hold for run ``spare-reset``, whose clock and reset trees were built again.
-Generated from its final DEF, it gives another distance to the nearest clock
-leaf with a free load for 38 of the 40 clusters and to the nearest reset
-buffer with a free load for 20 of them. The tables of run ``spare-reset``
-were not generated into these notes.
+DEF of run ``spare-gated``. Distances run along x and y from a cluster's lower
+left corner to the driver.
 
 .. include:: spare_cells.rst
 
 Metal-only ECO
 --------------
 
-A logic change to release 1.4 after its base masks are made is done by the
+A logic change to release 1.5 after its base masks are made is done by the
 flow's metal-only ECO stage, which the Pierrot-FBD metal-only ECO describes.
 It suits a change that the spare cells near the logic can hold, such as a
 wrong select or enable, an extra state bit, a flag on an output or a fix in
@@ -1272,8 +1267,10 @@ maps each new gate onto a free spare of its master and routes again only the
 nets whose pins change, the spares' tie nets included. It changes metal and
 vias only. No cell is added, moved, resized or removed, filler and decap
 cells included, and no antenna diode is added, so an antenna violation can be
-cured only by a metal bridge. A clock net that is routed again keeps its
-spacing rule.
+cured only by a metal bridge. No pin joins or leaves a net of the clock
+network, so no clock net is routed again: a used spare flop keeps its clock
+pin behind its cluster gate, whose enable the change ties high, and a freed
+register keeps its clock pin on its leaf.
 
 The stage's targets come from the make include ``flow/metal_eco.mk``.
 
@@ -1306,6 +1303,9 @@ reason in these cases.
   than eight loads.
 * A route has added, moved, resized or removed a cell.
 * An antenna violation remains that metal alone does not cure.
+* A pin would join or leave a net of the clock network, a spare flop is
+  added without ``CLK=keep``, or a spare flop in use stands behind a cluster
+  gate whose enable is still tied low.
 
 A changed layout must then pass the following checks before the SoC takes it.
 
@@ -1321,46 +1321,39 @@ A changed layout must then pass the following checks before the SoC takes it.
   read back. The read-back holds the LEF abstract to the pin reference, so a
   moved or added pin fails it (section Views).
 
-The stage was tried on the layout of run ``spare-reset`` with one change to
-the command parser, which drops ``s_cmd_tready`` for one cycle after a
-rejected packet (run record Metal-only ECO trial). It used 3 spares and routed
-11 nets again, and the base-layer XOR found no difference. Sign-off's
-``drc``, ``lvs``, ``slack``, ``electrical`` and ``frozen`` checks passed on the
-changed layout, and its netlist was proved equivalent to the changed RTL. The
-rest of the sign-off, the views and the measurements were not run on it, and
-the change was not released.
+The stage was tried on the layout of run ``spare-gated`` with one change to
+the raster unit, which puts a bank-1 sequence bit into ``m_pix_tdata[120]``
+(run record Spare flop trial). It took the spare flop of cluster 17, the
+cluster farthest from a leaf with room on release 1.4's layout, with its
+clock kept and its gate tied open, and an XOR of cluster 23, routed 9 nets
+again and no clock net, and the base-layer XOR found no difference. The used
+flop arrives 0.025 ns after the register mean at the slow corner. Sign-off's
+``drc``, ``lvs``, ``slack``, ``electrical`` and ``frozen`` checks passed on
+the changed layout, and its netlist was proved equivalent to the changed RTL.
+The rest of the sign-off, the views and the measurements were not run on it,
+and the change was not released. The same stage was tried on release 1.4's
+layout before (run record Metal-only ECO trial).
 
 What was not checked
 --------------------
 
-* The crosstalk check fails on run ``spare-reset``. The clock nets
-  ``clknet_0__00510_`` and ``clknet_leaf_2__00530_`` move by 0.248 and 0.217
-  of the supply at the fast corner, over the specification's limit of 0.2
-  (section Crosstalk and antennas). The check simulated 23 nets, and the
-  other 813 reset nets and 2,048 clock nets rest on its screening estimate,
+* The crosstalk check simulated 10 nets on run ``spare-gated``, and the
+  other 813 reset nets and 2,077 clock nets rest on its screening estimate,
   which is not a bound on every net. Whether a glitch passes a receiving cell
-  was not simulated, and sign-off has no noise check.
-* The register spread of the clock report is 0.363 ns at the slow corner,
-  over the project's 0.25 ns (section Clock). Sign-off's ``slack`` and
-  ``clocks`` checks pass with it.
-* The record run of ``spare-reset`` stopped at the read-back of the views,
-  which failed on the 80 spare flops' clock pins before it was mended, so
-  the clock report and ``make equivalence-final`` did not run in it. Sign-off's
-  own ``equiv`` and ``rtl`` checks proved the final netlist equal to the
-  synthesized netlist and to the RTL, with ``scan_en`` and ``test_mode`` at
-  0, and the clock report's figures come from the same report made apart on
-  the final database.
-* The second spare table and the map of spare and decap cells are those of
-  run ``spare-final`` (section Spare cells).
+  was not simulated, and sign-off has no noise check. The worst simulated net
+  is a reset net at 0.191 of the supply, close to the limit of 0.2.
+* The constraints time the 40 cluster gates open, which they are not until a
+  change ties their enables high. The spare flops behind them have no path
+  but their clock, so the case analysis adds checks and takes none away, but
+  a timing of the block with the gates as they stand in silicon would see
+  the spare flops unclocked.
 * The kit's density rules were not run on the block, because it carries no
   fill and its density can be judged only on the SoC's layout with the
   SoC's fill.
 * Sign-off ran without the kit's extra DRC rules, which it allows above
-  10,000 cells. They ran on the GDS of run ``clock-long``, which equals the
-  release run's, in a run of their own (``make drc-extra``) and found no
-  marker (run record Release 1.3). They were not run on the GDS of run
-  ``spare-reset``, whose decap cells add Metal1 in the rows, nor on that of
-  release 1.2.
+  10,000 cells. They ran on the GDS of run ``spare-gated`` in a run of their
+  own (``make drc-extra``, 862 KLayout rules in 1,805 s) and found no marker
+  (run record Release 1.5).
 * The capacitance of the SoC's TopMetal1 fill over the block's Metal5 wires
   is not in the block's timing.
 * Only the static drop and the DC current density of the grid were
@@ -1375,20 +1368,13 @@ What was not checked
   A spare flop that a metal-only change uses stays out of the scan chains,
   so its register is not covered by scan.
 * The clock report reads the flow's extraction scaled to sign-off's
-  corners, not sign-off's own extraction. Since run ``spare-final`` that
-  extraction takes the kit's via resistances. Before it every via was taken
-  at 2 ohms (commit db5fcaf), so the clock reports of earlier runs read
-  their vias low. The clock tree stage still balances on estimates that take
-  2 ohms a via (section Clock).
-* The ECO's detailed placement moved nine buffers of the clock network by
-  up to 1.44 um, although the network is meant to stay as the clock tree
-  stage built it (section Clock). Their nets were routed again. Sign-off's
-  ``clocks`` check and the clock report were made after the move, but the
-  move's own effect on the arrivals was not measured.
+  corners, not sign-off's own extraction. The tree builder itself still
+  clusters and sizes on placement estimates; the stages after it estimate
+  with the kit's cut and sheet resistances (run record Clock spread).
 * The ten groups of clear-pin paths that miss setup are accepted on the
   reasons of the specification's section Reset. The clear's arrival is timed
   for the cleared groups. The lanes' data registers are proved on the RTL
   with the tile buffer's claim schedule as their input, and the rest of the
   block rests on one simulated reset in mid-frame.
-* SoC integration has not accepted the views of release 1.4, and no model
+* SoC integration has not accepted the views of release 1.5, and no model
   was compared with a flat timing of the block inside the SoC.

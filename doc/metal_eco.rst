@@ -87,13 +87,22 @@ so a used spare flop stays out of the scan chains, and its clear stays high
 Clock of a spare flop
 ---------------------
 
-From release 1.5 each spare flop is clocked in the base masks, as a sink of
-the register tree (specification, section Clock network and ECO readiness).
-An ``add`` of a spare flop therefore writes ``CLK=keep``. Of the free spare
-flops whose clock pin is on a net of the clock network, the stage takes the
-one nearest to the centre of the other pins, and its clock pin keeps its net
-and its wire, so no clock net is routed again and no leaf takes a load. On a
-base whose spare flops are not clocked, the ``add`` is refused.
+From release 1.5 each spare flop is clocked in the base masks through its
+cluster's clock gate ``spare_NN_gate``, whose clock pin is a sink of the
+register tree and whose enable is tied low (specification, section Clock
+network and ECO readiness). The constraints time the gate open. An ``add`` of
+a spare flop therefore writes ``CLK=keep``. Of the free spare flops whose
+clock pin is on a net of the clock network, the stage takes the one nearest to
+the centre of the other pins, and its clock pin keeps its net and its wire, so
+no clock net is routed again and no leaf takes a load. On a base whose spare
+flops are not clocked, the ``add`` is refused. The change must also tie the
+gate's enable high, for example::
+
+    connect spare_17_gate/GATE spare_17_high30_net
+
+and the stage refuses a change that uses a spare flop behind a gate whose
+enable is still tied low. The cluster's other spare flop then clocks as well,
+with its inputs low and its output open, and stays free for a later change.
 
 No edit may put a pin onto a net of the clock network or take one off it,
 because the loads of the leaves are part of the tree's balance. A freed
@@ -129,6 +138,7 @@ no layout, on any of these:
   one in use;
 * an ``add`` of a spare flop without ``CLK=keep``, or whose spare flop has its
   clock pin on no clock net, and ``keep`` for any other pin or master;
+* a spare flop in use behind a cluster gate whose enable is still tied low;
 * an edit that would put a pin onto a net of the clock network or take one off
   it, a ``tree:`` whose reference pin is on a clock net included;
 * an ``add`` of a name that is already a cell, which would be a change of

@@ -1,6 +1,121 @@
 Pierrot-FBD release notes
 =========================
 
+Release 1.5
+-----------
+
+Release 1.5 keeps the outline, pins, RTL and spare clusters of release 1.4, so
+it drops into the SoC floorplan in its place, and closes again the two
+targets that release 1.4 missed. The clock tree is balanced on the kit's via
+and sheet resistances, which the extraction and sign-off take, and the
+register clock spread is back within 0.25 ns (run record Clock spread). Long
+clock nets are judged on their length in the tree stage's global route, and
+those routed over 600 um take a sixteen-drive driver and twice the spacing,
+or above the leaves twice the width and three times the spacing, which brings
+every clock net under the glitch limit (run record Crosstalk on the clock
+network). Every spare flop is now clocked in the base masks, behind its
+cluster's clock gate, which is held shut by a tie and timed open by the
+constraints, so a spare flop goes into service in metal without a change of
+the clock network and draws no clock power until then (run record Spare flop
+clock). The ECO fixes the clock network and the registers before its repairs
+and fails on any change of them (run record ECO clock rule).
+
+The layout is that of run ``spare-gated``. Its whole sign-off run (``make
+signoff`` with ``--record`` on commit 2e38a9c) ended in ``SIGNOFF PASS
+pierrot_fbd: 29 passed``, and every own measurement passed, ``make
+crosstalk``, ``make clock-report`` and ``make cell-area`` among them, so
+``make signoff`` exited 0.
+
+Changes from releases 1.4 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - release 1.3
+     - release 1.4
+     - release 1.5
+   * - spare cells
+     - none
+     - 1,400 in 40 clusters, 18,725 um2, flops unclocked
+     - 1,360 in 40 clusters, 18,434 um2, flops behind their cluster gate
+   * - decap cells
+     - none
+     - 46,853, 1.55 nF, 560,381 um2
+     - 46,763, 1.55 nF, 560,223 um2
+   * - standard-cell area, spares, decap cells and fill apart
+     - 800,341 um2 (target 799,376 um2 missed)
+     - 794,116 um2
+     - 793,074 um2
+   * - sign-off's cell area, spares in
+     - 800,341 um2
+     - 812,840 um2
+     - 811,509 um2
+   * - setup slack, slow corner
+     - +0.762 ns
+     - +0.770 ns
+     - +0.929 ns
+   * - hold slack, fast corner
+     - +0.090 ns
+     - +0.026 ns
+     - +0.054 ns
+   * - sign-off's ``power`` figure
+     - 40.23 mW
+     - 39.98 mW
+     - 40.69 mW
+   * - standard cells and clock network, full load (typical corner)
+     - 32.793 mW
+     - 32.552 mW
+     - 33.354 mW (target 33.5 mW)
+   * - whole block with memories, full load
+     - 53.397 mW
+     - 53.156 mW
+     - 53.958 mW
+   * - idle and quarter tile rate, share of full load
+     - 5.1%, 36.7%
+     - 4.8%, 36.4%
+     - 7.3%, 38.0%
+   * - ``make crosstalk``, worst simulated net
+     - 0.153 of the supply, a reset net
+     - 0.248, a clock net (failed)
+     - 0.191, a reset net
+   * - register clock spread, slow corner
+     - 0.215 ns
+     - 0.363 ns (target 0.25 ns missed)
+     - 0.198 ns
+   * - memories ahead of the register mean, slow corner
+     - 0.546 to 0.557 ns
+     - 0.415 to 0.507 ns
+     - 0.488 to 0.538 ns
+   * - clock nets above the leaves routed again by the ECO
+     - none
+     - 9
+     - none
+   * - static IR drop, VDD and VSS
+     - 0.075%, 0.088%
+     - 0.084%, 0.070%
+     - 0.064%, 0.056%
+   * - signal wire
+     - 3,219,810 um
+     - 3,142,335 um
+     - 3,167,134 um
+   * - die and pins
+     - 2,405.28 x 1,209.60 um, 380 pins
+     - the same
+     - the same
+
+The RTL and the testbench did not change. Both modes' constraints add one
+case analysis, which times the cluster gates open. The clock tree stage and
+every stage after it estimate with the kit's cut and sheet resistances, setup
+repair moves no cell once the tree stands, the tree stage judges long clock
+nets on its global route and balances the cluster gates with the design's
+gates, and the ECO and the metal-only ECO stage keep the clock network as the
+tree stage left it. The spare clusters hold one low tie cell fewer, since the
+cluster gate's clock pin is no longer tied, and the cluster gate clocks the
+spare flops, so no spare clock gate is left for a change that needs one.
+
 Release 1.4
 -----------
 

@@ -756,26 +756,35 @@ clock nets the check takes no credit for their common edge. The check is not
 relaxed and no net is exempt: the layout keeps the glitch below 0.2 of the
 supply.
 
-Spare flops. Each spare cluster's two flops hang on the register tree as sinks
-of their own, with their inputs low and their clears high, and the tree
-builder and the branch balance take them with every other register. A spare
-flop goes into service by connecting its data input and output in metal only.
-Its clock pin keeps its wire, so no clock net is routed again and no leaf
-takes a load. A spare flop behind the cluster's spare clock gate, with the
-gate's enable tied low, was the other choice. The timer treats that enable as
-a constant and propagates no clock through the gate (the flops' clock arrival
-reads as none on spare-reset with one cluster so wired). The tree stage could
-then not balance the flops, and every timer would see them unclocked until the
-change. A load kept free on a leaf near each cluster cannot be reserved
-through the tree builder, which fills each leaf to eight sinks, and the leaf's
-delay would change once the load is taken. The spare flops' clock pins cost
-power at every edge, and they are counted apart in the gated share. The clock
-report lists them as a group of their own and holds them to the register
-spread. A spare flop is in no scan chain, and a scan shift only loads its low
-data input. A spare flop in use is not scanned: faults in its input cone are
-observed only where that cone also reaches a scan flop, and its output is
-driven only by the function. The cluster's spare clock gate stays free for
-other logic.
+Spare flops. Each spare cluster's two flops hang behind the cluster's clock
+gate (``spare_NN_gate``), whose clock pin is a sink of the register tree and
+whose enable and scan enable are tied low. The flops' inputs are tied low and
+their clears high. Held shut, the gate keeps the flops and their wire from
+switching, and the tree reaches each cluster with one clock pin. The timer
+would propagate the tie's constant through the gate and see the flops
+unclocked, so both modes' constraints time every cluster gate open
+(``set_case_analysis 1`` on its enable pin), as it is once a spare flop is in
+service. The tree builder, the branch balance, the repairs, the clock report
+and sign-off then all see the flops clocked through their gate. The balance
+takes the cluster gates with the design's gates and may put a delay buffer
+between a gate and its flops, where it switches only once the gate is open.
+A spare flop goes into service by connecting its data input and output in
+metal and tying its cluster gate's enable to the cluster's high tie net. Its
+clock pin keeps its wire, so no clock net is routed again and no leaf takes a
+load. The ECO stage refuses a change that uses a spare flop behind a gate
+still tied shut. The clock report lists the spare flops as a group of their
+own and holds them to the register spread. Hung on the tree directly, as
+run ``clock-final`` had them, the 80 flops and 13 leaves that drove only them
+drew 0.69 mW at every edge and took the block over its power target. A load
+kept free on a leaf near each cluster cannot be reserved through the tree
+builder, which fills each leaf to eight sinks, and the leaf's delay would
+change once the load is taken. The spare flops are counted apart in the
+gated share. A spare flop is in no scan chain, and the scan shift does not
+clock it, since its gate's scan enable is tied low. A spare flop in use is not
+scanned: faults in its input cone are observed only where that cone also
+reaches a scan flop, and its output is driven only by the function. The
+cluster's clock gate serves its flops, so a change that needs a new clock gate
+needs new base masks.
 
 ECO clock rule. The ECO stage fixes every cell of the clock network before its
 repairs (clock buffers and leaves, branch delays, clock gates, memory trunks

@@ -46,47 +46,61 @@ changed, and no net is exempt.
 Result
 ------
 
-On run ``clock-final`` the tree stage's log reads::
+Release 1.5's layout is run ``spare-gated``, run ``clock-final`` with the
+spare flops behind their cluster gates (run record Spare flop clock). Its
+tree stage's log reads::
 
-    clock tree: 76 clock nets routed over 600 um, 55 of them above the leaves at the wide rule, 30 drivers made sixteen-drive
+    clock tree: 66 clock nets routed over 600 um, 53 of them above the leaves at the wide rule, 40 drivers made sixteen-drive
 
 ``scripts/clock_lengths.py`` compares the tree stage's global-route length of
-each of the 2,068 clock nets with its routed length in the final DEF. The
+each of the 2,082 clock nets with its routed length in the final DEF. The
 routes are shorter: routed over global length has a median of 0.69 (0.56 to
-0.84 for 80% of the nets), since the global router adds a gcell to each
-wire. 79 nets are over 600 um in the global route and 59 once routed, and no
-net is routed over 600 um that the global route had under it. Of the 79, 55
-have the wide rule and 24 the spacing rule, every one with a sixteen-drive
-driver.
+0.85 for 80% of the nets), since the global router adds a gcell to each
+wire. 69 nets are over 600 um in the global route at the end of the stage and
+57 once routed, and no net is routed over 600 um that the global route had
+under it. Of the 69, 52 have the wide rule and 17 the spacing rule. 67 have a
+sixteen-drive driver. Two, ``clknet_2_4__f__00517_`` and ``clknet_0__00530_``
+(626 and 612 um in the global route, 503 and 471 um routed), kept their
+eight-drive driver, because their global routes passed 600 um only in the
+balance that follows the rule. The longest net, ``clknet_leaf_1_clk``, routed
+2,663 um, feeds four tree buffers and a clock gate near the root. The
+builder's leaves that reach the 40 cluster gates, which lie far apart, are
+long too: ``clknet_leaf_23_clk`` drives seven of them and is routed 2,150 um,
+and ``clknet_leaf_16_clk`` six over 1,900 um, both with the wide rule and a
+sixteen-drive driver.
 
 ``make crosstalk`` screened 818 reset nets (105 of them ahead of the clear
-pins) and 2,068 clock nets, and simulated 17 of them, the six reset nets and
-eleven clock nets that its ranking selects::
+pins) and 2,082 clock nets, and simulated 10 of them, the five reset nets and
+five clock nets that its ranking selects::
 
-    PASS crosstalk: 68 simulations of 17 nets, worst 0.190 of the supply at u_raster.g_capture[1].data[81]$_DFF_PP0_/RESET_B (reset_tree_034224, fast corner, victim high), limit 0.2
+    PASS crosstalk: 40 simulations of 10 nets, worst 0.191 of the supply at reset_tree_134298/A (reset_tree_234442, fast corner, victim high), limit 0.2
 
-The highest clock net is ``clknet_leaf_2__00470_``, a leaf of a lane gate
-with a two-drive driver, at 0.145 (slow corner, victim high). The two nets
-that failed on ``spare-reset`` are below the screening, and were simulated
-once more by name (``CROSSTALK_NETS``), which gave the same verdict over 19
-nets:
+The highest clock net is ``clknet_leaf_0__00487_``, a leaf of a lane gate,
+at 0.130 (fast corner, victim high). The two nets that failed on
+``spare-reset``, the two long nets whose driver stayed eight-drive, the
+longest net and the two long leaves to the cluster gates are below the
+screening, and were simulated once more by name (``CROSSTALK_NETS``), which
+gave the same verdict over 17 nets:
 
-==========================  =============================  ==============================
-net                         spare-reset                    clock-final
-==========================  =============================  ==============================
-``clknet_0__00510_``        1.16 mm, twice the spacing,    1.41 mm, ``clock_wide``,
-                            71.0 fF, 0.248 fast            56.3 fF, 0.092 fast
-``clknet_leaf_2__00530_``   653 um, default rule,          664 um, twice the spacing,
-                            eight-drive, 0.217 fast        sixteen-drive, 0.095 fast
-==========================  =============================  ==============================
+==========================  ==================  =============================  ==============
+net                         rule, driver        coupling at the slow corner    worst peak
+==========================  ==================  =============================  ==============
+``clknet_0__00510_``        wide, sixteen       55.0 fF                        0.079 fast
+``clknet_leaf_2__00530_``   spacing, sixteen    46.5 fF                        0.096 fast
+``clknet_leaf_1_clk``       wide, sixteen       92.7 fF                        0.119 fast
+``clknet_leaf_23_clk``      wide, sixteen       64.1 fF                        0.087 fast
+``clknet_leaf_16_clk``      wide, sixteen       16.6 fF                        0.037 fast
+``clknet_2_4__f__00517_``   spacing, eight      26.5 fF                        0.061 fast
+``clknet_0__00530_``        spacing, eight      33.4 fF                        0.048 fast
+==========================  ==================  =============================  ==============
 
-On ``clock-final`` every wire beside ``clknet_0__00510_`` stands 1.05 um or
-more away on Metal3 to Metal5, and its coupling fell from 0.061 to 0.040 fF
-a micron.
+On ``spare-reset`` the first two had moved by 0.248 and 0.217 of the supply,
+with 71.0 fF of coupling on the first at twice the spacing and the second
+routed 653 um at the default rule from an eight-drive driver.
 
 Not done
 --------
 
-The worst net of the check is now a reset net at twice the spacing, 0.190
+The worst net of the check is now a reset net at twice the spacing, 0.191
 against the limit of 0.2. The reset tree's rules were not changed in this
 release.

@@ -48,48 +48,52 @@ Rule
 Result
 ------
 
-From the ECO's log on run ``clock-final``::
+From the ECO's log on run ``spare-gated``, the layout of release 1.5::
 
-    eco: 10082 clock cells and registers fixed
+    eco: 10096 clock cells and registers fixed
     eco: repair: 0 decap cells taken out, 0.00 fF of decoupling lost
-    clock network: repair: 10082 clock cells and registers unchanged
-    eco: repair: 27 new cells, 861 nets routed again
-    eco: repair: 12 antenna diodes added, wires of 22 nets changed by the antenna repair
+    clock network: repair: 10096 clock cells and registers unchanged
+    eco: repair: 39 new cells, 1176 nets routed again
+    eco: repair: 4 antenna diodes added, wires of 19 nets changed by the antenna repair
     eco: hold: 0 decap cells taken out, 0.00 fF of decoupling lost
-    clock network: hold: 10082 clock cells and registers unchanged
-    eco: hold: 5 new cells, 197 nets routed again
-    clock network: final: 10082 clock cells and registers unchanged
+    clock network: hold: 10096 clock cells and registers unchanged
+    eco: hold: 3 new cells, 22 nets routed again
+    clock network: final: 10096 clock cells and registers unchanged
     eco: 0 missed checks, 0 limit violations, 0 router markers after
-    eco: port reference u_cmd.width_sum[1]$_DFFE_PP0P_/CLK, worst input hold 0.059 ns at the fast corner
+    eco: port reference u_lane[1].residual[15]$_DFF_P_/CLK, worst input hold 0.063 ns at the fast corner
 
-==========================================  ==============  ===============
-ECO                                         spare-reset     clock-final
-==========================================  ==============  ===============
-new cells, repair / hold                    72 / 7          27 / 5
-nets routed again, repair / hold            1,303 / 213     861 / 197
-clock nets above the leaves routed again    9               0
-antenna diodes added                        3               12
-decap cells taken out                       0               0
-worst input hold after, fast corner         0.026 ns        0.059 ns
-==========================================  ==============  ===============
+The count takes in every clock buffer, delay buffer and clock gate, the 40
+cluster gates among them, and every register, the spare flops among them. It
+was 10,082 on run ``clock-final``, whose tree differs.
 
-The twelve diodes stand on AXI read data and command inputs, whose hold
-cells now take fill farther from the fixed registers. The stricter antenna
+==========================================  ==============  ===============  ===============
+ECO                                         spare-reset     clock-final      spare-gated
+==========================================  ==============  ===============  ===============
+new cells, repair / hold                    72 / 7          27 / 5           39 / 3
+nets routed again, repair / hold            1,303 / 213     861 / 197        1,176 / 22
+clock nets above the leaves routed again    9               0                0
+antenna diodes added                        3               12               4
+decap cells taken out                       0               0                0
+worst input hold after, fast corner         0.026 ns        0.059 ns         0.063 ns
+==========================================  ==============  ===============  ===============
+
+On ``clock-final`` the twelve diodes stood on AXI read data and command
+inputs, whose hold cells took fill farther from the fixed registers. The stricter antenna
 deck judges the result in ``make signoff``.
 
-``make clock-network`` on ``clock-final`` passes, and fails on each of its
+``make clock-network`` on ``spare-gated`` passes, and fails on each of its
 bad inputs, copies of the ECO's result edited before the comparison
 (``tests/cases/clock_network``)::
 
-    PASS clock_network: 10082 clock cells and registers of 13_eco as before it
-    tests/cases/clock_network/buffer_moved.tcl: clock network: 13_eco: clock cell place changed: clkbuf_leaf_0_clk 1032000 487620 -> 1032480 487620
-    tests/cases/clock_network/buffer_resized.tcl: clock network: 13_eco: clock cell master changed: clkbuf_leaf_0_clk sg13g2_buf_8 -> sg13g2_buf_16
-    tests/cases/clock_network/register_moved.tcl: clock network: 13_eco: register place changed: u_axi_rd.address_upper\[10\]$_DFF_PP0_ 94080 11340 -> 94560 11340
+    PASS clock_network: 10096 clock cells and registers of 13_eco as before it
+    tests/cases/clock_network/buffer_moved.tcl: clock network: 13_eco: clock cell place changed: clkbuf_leaf_0_clk 1393440 574560 -> 1393920 574560
+    tests/cases/clock_network/buffer_resized.tcl: clock network: 13_eco: clock cell master changed: clkbuf_2_0__f_clk sg13g2_buf_8 -> sg13g2_buf_16
+    tests/cases/clock_network/register_moved.tcl: clock network: 13_eco: register place changed: u_axi_rd.address_upper\[10\]$_DFF_PP0_ 96480 11340 -> 96960 11340
 
 Not checked
 -----------
 
 The ECO's new cells were not measured for their distance from the pins they
-serve. The worst input hold and the count of hold cells (794 against 836 on
-``spare-reset``) stand for it. No decap cell was taken out on either layout,
+serve. The worst input hold and the count of hold cells (727 on
+``spare-gated`` against 836 on ``spare-reset``) stand for it. No decap cell was taken out on either layout,
 so the logging of the capacitance lost has run only with a count of zero.

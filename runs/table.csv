@@ -84,3 +84,17 @@ eco-trial-decap,2026-12-22,b9e1869,metal eco,0.780,0.000,-0.009,,0,,,"metal-only
 eco-trial,2026-12-22,f2d66d2,metal eco,0.770,0.000,0.026,,0,,,"metal-only ECO trial on spare-reset, branch eco-trial, not released (run record Metal-only ECO trial): s_cmd_tready drops for one cycle after a rejected packet; 3 spares, 11 nets routed again, 0 router markers, base-layer XOR empty; sign-off --only drc,lvs,slack,electrical,frozen passed; equivalent to the changed RTL"
 release-1.4-stopped-1,2026-12-22,e228d5e,stopped,,,,,,,,"release run from a fresh clone of 8cc66be (the tree of e228d5e before its message was reworded), stopped after about ten minutes when the record run of spare-reset showed the views' read-back failing on the spare flops' clock pins (mended in f0e9990); nothing it built was compared"
 release-1.4-stopped-2,2026-12-22,d230703,stopped,,,,,,,,"release run from a fresh clone, stopped after about ten minutes when CI on e228d5e failed the floorplan check's scan chains on the spare flops (mended in 18e3f09); nothing it built was compared"
+clock-kit-vias,2026-12-22,0874f5d,final,,,,,0,,,"working tree: spare-reset with every estimate from the clock tree on taking the kit's cut resistances from one procedure beside the extraction, and setup repair after the tree moving no cell; the repair was still taken back (0.057 ns short of where it began); standard-cell area 804,394 um2 over the limit; crosstalk passed (0.147); build lost when the machine was replaced (run record Clock spread)"
+clock-kit-wires,2026-12-22,0874f5d,final,,,,,0,,,"working tree: clock-kit-vias with each metal layer's sheet resistance at its default width from the technology LEF as well; the repair after the tree stood (2,281 buffers removed); area 795,442 um2; clock report passed; crosstalk passed (0.189); build lost when the machine was replaced (run record Clock spread)"
+clock-final,2026-12-22,02e3db1,sign-off,0.582,0.000,0.042,,0,814207,,"clock-kit-wires with clock nets judged on the tree stage's global route (76 over 600 um, 55 above the leaves at the wide rule, 30 drivers made sixteen-drive), the spare flops on the register tree and the ECO fixing the clock network; register spread 0.215 ns, area 795,482 um2, crosstalk passed (0.190 on a reset net); make signoff with --record on 16eb05c: SIGNOFF PASS 29; std cells with the clock network 34.255 mW over the 33.5 mW target; build lost when the machine was replaced, rebuilt below"
+clock-phases,2026-12-22,02e3db1,final,0.582,0.000,0.042,,0,,,"working tree: clock-final with setup repair after the tree naming the LEGACY phase of OpenROAD's repair in place of the router's own switch; every stage's database, netlist and DEF byte-equal to clock-final; taken into a458dd0"
+clock-wide-1000,2026-12-22,02e3db1,final,,,,,0,,,"working tree: clock-final with the wide rule only above 1,000 um of global route and the balance's delay copies at most eight-drive, for power: 34.387 mW, above clock-final; not measured further before the machine was replaced; not taken"
+clock-drivers-800,2026-12-22,02e3db1,final,,,,,0,,,working tree: clock-wide-1000 with a clock net's driver made sixteen-drive only above 800 um of global route: 33.877 mW; its other measurements were cut off when the machine was replaced; repeated below
+clock-final-record,2026-12-22,a458dd0,sign-off,0.582,0.000,0.042,,0,814207,,"empty build on main, make signoff with --record VIEWS_RUN=clock-final: SIGNOFF PASS 29 passed, power 41.55 mW, exit 0 with every own measurement passed (crosstalk 0.190, clock report 0.215 ns, clock network, cell area 795,482 um2, antenna strict 0 markers, views 806 agree, final netlist equivalent); std cells with the clock network 34.255 mW (target 33.5 missed), idle 9.2%, quarter 39.3%; the same figures as clock-final"
+clock-drivers-800-again,2026-12-22,a458dd0,final,,,,,0,,,"working tree: clock-drivers-800 written again on a458dd0, from an empty build: 33.877 mW as before (26 nets at the wide rule, 15 drivers made sixteen-drive); crosstalk failed on two reset nets (0.213 and 0.204 of the supply at the fast corner), register spread 0.263 ns over 0.25; area 791,986 um2; sign-off slack and electrical passed; not taken"
+release-1.4-rebuild,2026-12-22,18e3f09,views,0.770,0.000,0.026,,0,812840,,"two fresh clones of release 1.4's commit, make gds and make views VIEWS_RUN=release-1.4 in each: synthesized, placed and final netlists, DEF, SPEF and views byte-equal between them, the views' SPEF but for its date line; GDS equal by strmcmp; final database, DEF and netlist equal by SHA-256 to the base hashes that the run record Metal-only ECO trial gives for spare-reset"
+spare-gated-tie,2026-12-22,a458dd0,final,,,,,0,,,"working tree: clock-final with each cluster's two spare flops clocked by the cluster's spare clock gate, whose clock pin is a sink of the register tree and whose enable is tied low: 33.273 mW (34.255 on clock-final); the timer propagates the tie's constant through the gate, so the 80 spare flops have no clock arrival and the clock report failed on them, and the register spread was 0.264 ns; sign-off slack and electrical passed; not taken"
+spare-gated-case,2026-12-22,a458dd0,final,,,,,0,,,"working tree: spare-gated-tie with a second clock gate in each cluster for the flops and the flops' gate timed open by case analysis in both modes: 33.537 mW; the setup repair after the tree was taken back whole and the area came to 803,284 um2, over the limit; the branch balance left the spare gates out, so the spare flops came 0.28 ns ahead of the register mean (spread with them 0.488 ns) and the register spread was 0.254 ns; not taken"
+spare-gated,2026-12-22,2e38a9c,sign-off,0.929,0.000,0.054,,0,811509,38861,"spare-gated-case with the cluster's one clock gate clocking its flops (one low tie cell fewer a cluster) and the branch balance taking the cluster gates; empty build, make signoff with --record VIEWS_RUN=spare-gated: SIGNOFF PASS 29 passed, power 40.69 mW; own measurements passed: crosstalk 0.191 (reset net), clock report 0.198 ns, area 793,074 um2, std cells with the clock network 33.354 mW, idle 7.3%, quarter 38.0%, antenna strict 0 markers; the views' read-back failed on the timer's warning at the 40 cluster gates' enables and passed with 806 items after f1ce062; clock network, final equivalence passed run alone; the layout of release 1.5"
+eco-trial-1.5,2026-12-22,81cfdbe,metal eco,0.582,0.000,0.042,,0,,,"metal-only ECO trial on clock-final, branch eco-trial-1.5, not released and superseded by the trial on spare-gated: bank-1 sequence bit on spare_17_00 (CLK=keep, +0.021 ns) and an XOR of cluster 23; 8 nets routed again, base-layer XOR empty, ECO netlist equivalent, sign-off drc, lvs, slack, electrical and frozen passed; base netlist's proof without answer"
+eco-trial-1.5g,2026-12-22,b7ab5e8,metal eco,0.929,0.000,0.054,,0,,,"metal-only ECO trial on spare-gated, branch eco-trial-1.5g, not released (run record Spare flop trial): bank-1 sequence bit on spare_17_11 with its cluster gate tied open and an XOR of cluster 23; 9 nets routed again, no clock net, base-layer XOR empty, ECO netlist equivalent to the changed RTL, sign-off drc, lvs, slack, electrical and frozen passed, clock report passed (+0.025 ns); base netlist's proof without answer; sign-off's bench fails on the changed RTL"

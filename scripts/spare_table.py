@@ -69,19 +69,25 @@ def main():
         "     - inputs tied to",
     ]
     for member, master in makeup:
-        tied = "none (tie cell)" if "tie" in master else ("clear high, others low" if "dfrbp" in master else "low")
+        if "tie" in master:
+            tied = "none (tie cell)"
+        elif "dfrbp" in master:
+            tied = "clear high, clock from the cluster gate, others low"
+        elif member == "gate":
+            tied = "clock from the register tree, others low"
+        else:
+            tied = "low"
         lines += [f"   * - ``{member}``", f"     - ``{master}``", f"     - {tied}"]
     lines += [
         "",
         ".. list-table:: Places of the spare clusters (lower left corner of the cluster, um)",
         "   :header-rows: 1",
-        "   :widths: 18 12 12 10 24 24",
+        "   :widths: 20 16 16 12 36",
         "",
         "   * - cluster",
         "     - x",
         "     - y",
         "     - cells",
-        "     - nearest clock leaf with a free load (um)",
         "     - nearest reset buffer with a free load (um)",
     ]
     for cluster in sorted(clusters, key=int):
@@ -93,10 +99,10 @@ def main():
             distances = [abs(px - x) + abs(py - y) for (px, py), room in drivers]
             nearest[kind] = f"{min(distances):.0f}" if distances else "none"
         lines += [f"   * - ``{prefix}{cluster}_``", f"     - {x:.2f}", f"     - {y:.2f}", f"     - {len(cells)}",
-                  f"     - {nearest['leaf']}", f"     - {nearest['reset']}"]
+                  f"     - {nearest['reset']}"]
     total = sum(len(cells) for cells in clusters.values())
     lines += ["", f"{len(clusters)} clusters of {len(makeup)} cells, {total} cells in all. "
-              f"{len(free['leaf'])} clock leaves and {len(free['reset'])} reset buffers drive fewer than eight loads. "
+              f"{len(free['reset'])} reset buffers drive fewer than eight loads. "
               "Distances run along x and y from the cluster's corner to the driver.", ""]
     with open(output, "w") as handle:
         handle.write("\n".join(lines))

@@ -11,66 +11,47 @@ center-stack display pipelines on a 128-bit AXI4-Stream output, up to
 
 ![Routed layout](doc/layout.png)
 
-The clock network's routes, every other net hidden, are drawn in [doc/clock_routes.png](doc/clock_routes.png) (`make clock-picture`), and the spare and decap cells over the placement in [doc/spares_decaps.png](doc/spares_decaps.png) (`make spare-picture`), both of run `spare-reset`.
+The clock network's routes, every other net hidden, are drawn in [doc/clock_routes.png](doc/clock_routes.png) (`make clock-picture`), and the spare and decap cells over the placement in [doc/spares_decaps.png](doc/spares_decaps.png) (`make spare-picture`), both of run `spare-gated`, as is the layout above.
 
 ## Status
 
-Release 1.4 keeps the outline, pins and RTL of release 1.3, so it drops into
-the SoC floorplan in its place, and makes the block ready for a change in
-metal only. Its base layers carry 40 clusters of spare cells (1,400 cells,
-with scan flops and a clock gate among them) within 350 um of every register
-(run record Spare cells), and 1.55 nF of decap cells stand in the rows beside
-the clock network, the lanes and the port registers, placed before detailed
-routing so that the router keeps its wires off their Metal1 (run record
-Decoupling cells). The flow's metal-only ECO stage maps a gate-level change
-onto the spares, routes only the changed nets and checks by XOR that no
-layer under Metal1 moved (Pierrot-FBD metal-only ECO); its trial on the
-release layout passed sign-off's DRC, LVS, slack, electrical and frozen
-checks and the equivalence proof against the changed RTL, on a branch that
-was not released (run record Metal-only ECO trial). The standard-cell area
-is back under its target: the flow now times the output ports as sign-off
-does and repairs input hold on the routed wires alone, and its extraction
-takes the kit's via resistances (run record Area at the port hold repair).
-The layout is that of run `spare-reset`.
+Release 1.5 keeps the outline, pins, RTL and spare clusters of release 1.4, so
+it drops into the SoC floorplan in its place, and meets every target again.
+Release 1.4 had missed two that release 1.3 met, the glitch limit on two
+clock nets and the register clock spread. The clock tree is now balanced on
+the kit's via and sheet resistances, which the extraction and sign-off take
+(run record Clock spread). Long clock nets are judged on their length in the
+tree stage's global route and take a stronger driver with a wider or wider
+spaced route (run record Crosstalk on the clock network). Every spare flop is
+clocked in the base masks behind its cluster's clock gate, which a tie holds
+shut and the constraints time open, so a spare flop goes into service in
+metal without a change of the clock network and draws no clock power until
+then (run record Spare flop clock). The ECO fixes the clock network and every
+register before its repairs and fails on any change of them (run record ECO
+clock rule). The layout is that of run `spare-gated`.
 
-The whole sign-off run on `spare-reset` (`make signoff` with `--record` on
-commit df0e58a) ended in `SIGNOFF PASS pierrot_fbd: 29 passed`, with setup
-slack +0.770 ns, hold slack +0.026 ns and sign-off's power figure at
-39.98 mW. The standard-cell area is 794,116 um2 with spares, decap cells and
-fill apart (`make cell-area`, target 799,376 um2), and the standard cells
-with the clock network take 32.552 mW at full load. Every own measurement
-passed but two, which stand in `signoff/pending`:
+The whole sign-off run on `spare-gated` (`make signoff` with `--record` on
+commit 2e38a9c) ended in `SIGNOFF PASS pierrot_fbd: 29 passed`, with setup
+slack +0.929 ns, hold slack +0.054 ns and sign-off's power figure at
+40.69 mW, and every own measurement passed, so `make signoff` exited 0. The
+register spread is 0.198 ns at the slow corner, the worst simulated net of
+`make crosstalk` moves by 0.191 of the supply, the standard cells with the
+clock network take 33.354 mW at full load, and the standard-cell area is
+793,074 um2 with spares, decap cells and fill apart.
 
-- `make crosstalk` fails on two clock nets, 0.248 of the supply on the
-  branch net `clknet_0__00510_` (routed 1.16 mm from a sixteen-drive driver)
-  and 0.217 on the leaf `clknet_leaf_2__00530_` (routed 653 um), against 0.2.
-  Release 1.3 passed at 0.153.
-- `make clock-report` gives a register clock spread of 0.363 ns at the slow
-  corner against the project's 0.25 ns (release 1.3: 0.215 ns). The latest
-  registers hang on the tile buffer's long branch nets, whose vias the tree
-  stage estimates at the platform's 2 ohms while extraction and sign-off take
-  the kit's 20.
+The metal-only ECO stage put cluster 17's spare flop into service on this
+layout, the cluster farthest from a free clock load on release 1.4, with a
+bank-1 sequence bit in `m_pix_tdata[120]`: 2 spares, 9 nets routed again and
+no clock net, no base-layer difference, the changed netlist equivalent to the
+changed RTL, sign-off's DRC, LVS, slack, electrical and frozen checks passed
+and the used flop 0.025 ns after the register mean. The trial lives on branch
+`eco-trial-1.5g` and was not released (run record Spare flop trial). The
+kit's extra DRC rules ran on the GDS of `spare-gated` in a run of their own
+(`make drc-extra`, 862 rules) and found no marker.
 
-Both misses came with the new placement that the spares and decaps bring.
-The attempts made on them and the next steps are in the run record Release
-1.4.
+The two rows of `signoff/pending` for the crosstalk and the clock spread
+leave once the release run measures them.
 
-Release 1.4 is commit 18e3f09. From a fresh clone of it, beside the locked
-limits, with an empty build folder, `make signoff` with `--release` (run
-`release-1.4`) rebuilt the layout of `spare-reset` byte for byte and ended in
-`SIGNOFF PASS pierrot_fbd: 30 passed` with the lock and record checks on
-2026-12-22. Every own measurement but `make crosstalk` passed, `make
-cell-area` among them, the views were read back (806 items agree), and the final netlist was proved
-equal to the RTL, so `make signoff` exited non-zero on
-the crosstalk miss (run record Release 1.4). `.ci/run` passed on the same
-commit in a fresh clone with an empty HOME. After the release, commits
-963b78d and fcce228 moved a procedure and a make recipe; the flow on main
-rebuilt the layout of spare-reset from synthesis byte for byte, with the GDS
-equal by `strmcmp`.
-
-Release 1.3 was rebuilt from commit b0f0800 in this release's session, with
-its synthesized, placed and final netlists, DEF, SPEF and views equal to its
-release run, and its GDS equal by `strmcmp` (run record Release 1.4).
 
 | release | commit | layout run | release run |
 |---|---|---|---|
@@ -87,20 +68,19 @@ buffers deep, and the flow times and repairs at sign-off's RC corners
 (design review rows DR-15 and DR-16). The clock gates sit at their
 registers, the gated branches and the registers beside inner gates are
 balanced, the memories have clock trunks of their own, and the clock nets are
-routed with room against crosstalk (design review rows DR-22 and DR-23).
+routed with room against crosstalk (design review rows DR-22, DR-23 and DR-32
+to DR-40).
 
 What is open or was not checked:
 
-- The crosstalk and clock spread misses above (`signoff/pending`).
-- The input ports still take 209 delay cells, placed now by the ECO on the
-  routed wires where release 1.3 had 199 from the repairs on estimates.
-- The ECO's repair moved clock cells on `spare-reset`, and nine nets above
-  the leaves were routed again under their spacing rule; its log names them.
-- A used spare flop stays out of the scan chains. The trial found a clock
-  leaf with a free load 19 um from its spare flop, but near some clusters
-  every leaf is full (run record Metal-only ECO trial).
+- A used spare flop stays out of the scan chains, and its register is not
+  covered by scan. The cluster's clock gate clocks its spare flops, so no
+  spare clock gate is left for a change that needs one.
+- The 40 cluster gates lie far apart, and the tree builder's nets that reach
+  them are long (the longest routed 2,663 um); they take the wide rule and a
+  sixteen-drive driver and pass the crosstalk check.
 - SoC integration has not yet accepted the views.
-- The kit's extra DRC rules were not run on release 1.4's GDS. The density
+- The density
   rules were not run, because the block carries no metal fill; the SoC fills
   over it, within the layers and keep-outs of the integration notes.
 - Two mutants survive sign-off's testbench, each explained in the
@@ -131,44 +111,45 @@ What is open or was not checked:
 
 ## Targets and results
 
-Figures of run `spare-reset`: the whole sign-off run and the measurements,
+Figures of run `spare-gated`: the whole sign-off run and the measurements,
 views, view read-back, clock report and equivalence proof made with it by
-`make signoff` with `--record` on commit df0e58a. Earlier releases' figures
+`make signoff` with `--record` on commit 2e38a9c. Earlier releases' figures
 are in the release notes.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.770 ns | sign-off, `slack` |
-| hold | slow and fast corners | hold slack +0.026 ns (fast corner) | sign-off, `slack` |
-| scan shift mode | 40 ns | setup +26.10 ns, hold +0.026 ns | sign-off, `slack` |
+| clock | 8.695 ns (115 MHz), slow corner with 5% OCV | setup slack +0.929 ns | sign-off, `slack` |
+| hold | slow and fast corners | hold slack +0.054 ns (fast corner) | sign-off, `slack` |
+| scan shift mode | 40 ns | setup +28.195 ns, recovery +26.296 ns, hold +0.054 ns | sign-off, `slack` |
 | uncertainty | setup 0.26 ns, hold 0.05 ns | as stated in both SDC files | sign-off, `sdc` |
-| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port register skew 0.050 ns in `func`, 0.241 ns in `shift` | sign-off, `sdc`, `clocks` |
-| clock slew at registers | at most 150 ps at typical | 102.2 ps | sign-off, `clocks` |
-| reset at the ports | the output budgets | +2.006 ns slow, +0.654 ns fast (hold) | `make reset-timing` |
+| port budgets | AXI 3.9 ns, output 3.5 ns, command 4.35 ns | met, port register skew 0.101 ns at the slow corner | sign-off, `sdc`, `clocks` |
+| clock slew at registers | at most 150 ps at typical | 106.6 ps | sign-off, `clocks` |
+| reset at the ports | the output budgets | +2.152 ns slow, +0.651 ns fast (hold) | `make reset-timing` |
 | reset tree | at most 10 buffers to a clear pin | 5 | `make check-floorplan` |
-| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | registers 0.363 ns (missed, pending), port registers 0.069 ns, memories 0.415 to 0.507 ns ahead, slow corner | `make clock-report` |
-| clear before the capture edge | every register that the reset clears | at least 5.568 ns slow, 7.129 ns fast | `make reset-timing` |
+| clock balance | registers and port registers within 0.25 ns, memories 0.5 +/- 0.15 ns ahead | registers 0.198 ns, port registers 0.129 ns, spare flops inside, memories 0.488 to 0.538 ns ahead, slow corner | `make clock-report` |
+| clear before the capture edge | every register that the reset clears | at least 5.592 ns slow, 7.101 ns fast | `make reset-timing` |
 | X in the lanes' data registers at reset | no X at a port, a memory or another register | none but the listed flags, frame exact | `make reset-xinject` |
 | lanes' data registers after a reset at any cycle | write ports of two lanes with free data registers agree | proved on the RTL by induction, for a reset one cycle long | `make lane-proof` |
-| crosstalk on the reset and clock trees | below 0.2 of the supply at both corners | 0.248 on clock net `clknet_0__00510_` and 0.217 on `clknet_leaf_2__00530_` (missed, pending) | `make crosstalk` |
-| grid current density | within the technology LEF's DC limits | 11.9% of the limit (Metal1 rail) | `make grid-em` |
+| crosstalk on the reset and clock trees | below 0.2 of the supply at both corners | 0.191 on reset net `reset_tree_234442`, 0.130 on the worst clock net | `make crosstalk` |
+| clock network through the ECO | no clock cell or register moved or changed | 10,082 unchanged | `make clock-network` |
+| grid current density | within the technology LEF's DC limits | 15.6% of the limit (Metal1 rail) | `make grid-em` |
 | antennas, kit's stricter deck | no marker | 0 markers, 31 rules | `make antenna-strict` |
 | throughput | at least 12,000 samples per 1,000 cycles | 12,521 | testbench `test=workload` |
 | outline and pins | those of release 1.1, 2,405.28 x 1,209.60 um | equal, 380 pins; 806 items of the views' read-back agree | `make views-check` against the pin reference |
-| static IR drop | at most 3% per rail | VDD 0.084%, VSS 0.070% at the SoC's feed points | sign-off `ir` |
-| full-load power, standard cells and clock network | at most 33.5 mW, spares and decap cells in | 32.552 mW (release 1.3: 32.793 mW) | `make power-breakdown` |
-| full-load power, whole block | at most release 1.1's 57.887 mW | 53.156 mW | `make power-breakdown` |
-| sign-off's power figure | below 44.0 mW | 39.98 mW | sign-off, `goals` |
-| standard-cell area | at most release 1.1's 799,376 um2, spares, decap cells and fill apart | 794,116 um2 (812,840 um2 with the spares, as sign-off counts it) | `make cell-area`, sign-off `placement` |
+| static IR drop | at most 3% per rail | VDD 0.064%, VSS 0.056% at the SoC's feed points | sign-off `ir` |
+| full-load power, standard cells and clock network | at most 33.5 mW, spares and decap cells in | 33.354 mW (release 1.4: 32.552 mW) | `make power-breakdown` |
+| full-load power, whole block | at most release 1.1's 57.887 mW | 53.958 mW | `make power-breakdown` |
+| sign-off's power figure | below 44.0 mW | 40.69 mW | sign-off, `goals` |
+| standard-cell area | at most release 1.1's 799,376 um2, spares, decap cells and fill apart | 793,074 um2 (811,509 um2 with the spares, as sign-off counts it) | `make cell-area`, sign-off `placement` |
 | spare cells | at least 1% of the logic cells, every register near a full cluster | 960 cells of logic and flops in 40 clusters (3.4%), every register within 339.4 um | placed stage |
-| decap cells | the droop at the clock edge within 5% of the supply | 1.55 nF in 46,853 cells | fill stage |
-| idle power | at most 15% of full load | 4.8% | `make measure` |
-| quarter-rate power | at most 40% of full load | 36.4% | `make measure` |
-| gated flops | at least 90% | 99.1% with the 80 unclocked spare flops apart, 98.1% with them counted as ungated | `make measure` |
+| decap cells | the droop at the clock edge within 5% of the supply | 1.55 nF in 46,763 cells | fill stage |
+| idle power | at most 15% of full load | 7.3% | `make measure` |
+| quarter-rate power | at most 40% of full load | 38.0% | `make measure` |
+| gated flops | at least 90% | 99.1%, and 99.1% with the 80 spare flops counted in | `make measure` |
 | DRC, LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 86.7% and 95% | sign-off `mutants` |
-| size | about 32,000 cells planned | 28,003 logic cells, 29,757 after synthesis, 39,238 placed | sign-off `size`, `placement` |
+| size | about 32,000 cells planned | 28,003 logic cells, 29,757 after synthesis, 38,861 placed | sign-off `size`, `placement` |
 
 ## Documents
 
