@@ -1,8 +1,8 @@
 # script: flow/ci_checks.tcl
 # fails: constrained
-# says: unclocked register/latch pins
+# says: unclocked register/latch pin
 
-# the clock pin of one register of the design tied low, as a spare flop's is
+# the clock pin of one register of the design tied low
 set block [ord::get_db_block]
 set register [$block findInst {u_cmd.packet_error$_DFF_PP0_}]
 foreach inst [$block getInsts] {
