@@ -98,3 +98,4 @@ spare-gated-case,2026-12-22,a458dd0,final,,,,,0,,,"working tree: spare-gated-tie
 spare-gated,2026-12-22,2e38a9c,sign-off,0.929,0.000,0.054,,0,811509,38861,"spare-gated-case with the cluster's one clock gate clocking its flops (one low tie cell fewer a cluster) and the branch balance taking the cluster gates; empty build, make signoff with --record VIEWS_RUN=spare-gated: SIGNOFF PASS 29 passed, power 40.69 mW; own measurements passed: crosstalk 0.191 (reset net), clock report 0.198 ns, area 793,074 um2, std cells with the clock network 33.354 mW, idle 7.3%, quarter 38.0%, antenna strict 0 markers; the views' read-back failed on the timer's warning at the 40 cluster gates' enables and passed with 806 items after f1ce062; clock network, final equivalence passed run alone; the layout of release 1.5"
 eco-trial-1.5,2026-12-22,81cfdbe,metal eco,0.582,0.000,0.042,,0,,,"metal-only ECO trial on clock-final, branch eco-trial-1.5, not released and superseded by the trial on spare-gated: bank-1 sequence bit on spare_17_00 (CLK=keep, +0.021 ns) and an XOR of cluster 23; 8 nets routed again, base-layer XOR empty, ECO netlist equivalent, sign-off drc, lvs, slack, electrical and frozen passed; base netlist's proof without answer"
 eco-trial-1.5g,2026-12-22,b7ab5e8,metal eco,0.929,0.000,0.054,,0,,,"metal-only ECO trial on spare-gated, branch eco-trial-1.5g, not released (run record Spare flop trial): bank-1 sequence bit on spare_17_11 with its cluster gate tied open and an XOR of cluster 23; 9 nets routed again, no clock net, base-layer XOR empty, ECO netlist equivalent to the changed RTL, sign-off drc, lvs, slack, electrical and frozen passed, clock report passed (+0.025 ns); base netlist's proof without answer; sign-off's bench fails on the changed RTL"
+release-1.5-stopped,2026-12-22,4f02746,stopped,,,,,,,,"release run from a fresh clone of 4f02746, stopped in its sign-off when CI on the same commit failed the floorplan check's bad input register_unclocked, whose expected words still had the plural of the release 1.4 count (mended in 346fd7e); its final DEF and netlist were byte-equal to spare-gated's"

@@ -76,9 +76,20 @@ What is open or was not checked:
 - A used spare flop stays out of the scan chains, and its register is not
   covered by scan. The cluster's clock gate clocks its spare flops, so no
   spare clock gate is left for a change that needs one.
-- The 40 cluster gates lie far apart, and the tree builder's nets that reach
-  them are long (the longest routed 2,663 um); they take the wide rule and a
+- The 40 cluster gates lie far apart, and the tree builder's leaves that
+  reach them are long (up to 2,150 um routed); they take the wide rule and a
   sixteen-drive driver and pass the crosstalk check.
+- The constraints time the cluster gates open, which they are not until a
+  change ties their enables high. The spare flops behind them have no path
+  but their clock, so this adds checks and removes none, but a timing of the
+  block as it stands in silicon sees them unclocked, and the timer warns once
+  a gate (section Spare cells of the integration notes).
+- In the trial, the base netlist's equivalence proof against the changed RTL
+  ended without an answer rather than showing the difference, which only the
+  trial's bench shows, and sign-off's bench fails on the changed RTL, whose
+  reference model knows no sequence bit.
+- The worst net of the crosstalk check, a reset net, is at 0.191 of the
+  supply against 0.2.
 - SoC integration has not yet accepted the views.
 - The density
   rules were not run, because the block carries no metal fill; the SoC fills
