@@ -24,7 +24,10 @@ included, and every own measurement passed. The register clock spread is
 the crosstalk check moves by 0.191 of the supply against 0.2, the standard
 cells with the clock network take 33.354 mW at full load against 33.5 mW, and
 ``make cell-area`` gives 793,074.2 um2 of standard cells with the spares,
-decap cells and fill apart, within release 1.1's 799,376 um2.
+decap cells and fill apart, within release 1.1's 799,376 um2. The release run
+``release-1.5``, from a fresh clone of commit 07375d2, rebuilt that layout
+byte for byte and ended in ``SIGNOFF PASS pierrot_fbd: 30 passed`` with the
+release bars (run record Release 1.5).
 
 The sections Spare cells and Metal-only ECO, and this introduction, give the
 figures of run ``spare-gated``. The other sections were not renewed for

@@ -26,6 +26,14 @@ pierrot_fbd: 29 passed``, and every own measurement passed, ``make
 crosstalk``, ``make clock-report`` and ``make cell-area`` among them, so
 ``make signoff`` exited 0.
 
+Release 1.5 is commit 07375d2. Its release run, ``make signoff`` with
+``--release`` from a fresh clone beside the locked limits with an empty build
+folder, rebuilt the layout of spare-gated byte for byte, with the GDS equal
+by ``strmcmp``, and ended in ``SIGNOFF PASS pierrot_fbd: 30 passed`` with the
+lock check. Every own measurement passed, the views were read back (806 items
+agree), the final netlist was proved equal to the RTL, ``make signoff``
+exited 0 and ``signoff lock`` passed (run record Release 1.5).
+
 Changes from releases 1.4 and 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

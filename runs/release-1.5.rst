@@ -107,9 +107,35 @@ Its deck ran 862 KLayout rules and left no marker.
 Release run
 -----------
 
-The release run, ``make signoff`` with ``--release`` from a fresh clone of
-the release commit beside the locked limits with an empty build folder, and
-``signoff lock`` follow this record.
+The release run, ``make signoff SIGNOFF_FLAGS=--release
+VIEWS_RUN=release-1.5``, ran from a fresh clone of commit 07375d2 beside the
+locked limits with an empty build folder. It ended at 17:56 UTC, 56 minutes
+after it started, with exit 0::
+
+    SIGNOFF PASS pierrot_fbd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS crosstalk: 40 simulations of 10 nets, worst 0.191 of the supply at reset_tree_134298/A (reset_tree_234442, fast corner, victim high), limit 0.2
+    PASS cell_area: 793,074.2 um2 of standard cells, spares, decap cells and fill apart, within the limit of 799,376 um2
+    PASS views_check: 806 items agree
+    PASS clock_report: registers within 0.198 ns, port registers 0.129 ns, memories 0.5 +/- 0.15 ns ahead
+    PASS clock_network: 10096 clock cells and registers of 13_eco as before it
+
+and the final netlist's proof ended EQUIVALENT. ``signoff lock`` in the same
+clone then printed ``LOCK PASS``. Every other own measurement passed with the
+record run's figures (33.354 mW, idle 7.3%, quarter rate 38.0%, 0 antenna
+markers). Against the record run's build on 2e38a9c, the synthesized, placed
+and final netlists, DEF and SPEF and the views are byte-equal, the views'
+power table but for the run's name, and the GDS is equal by ``strmcmp``, so
+``make drc-extra`` on the record run's GDS holds for the release.
+
+The release run measured the crosstalk and the clock spread within their
+limits, so their two rows left ``signoff/pending``, which is now empty.
+
+A first release run, from commit 4f02746, was stopped in its sign-off when
+CI on the same commit failed a bad input of the floorplan check whose
+expected words still held the plural of release 1.4's count of unclocked
+pins (mended in 346fd7e). Its final DEF and netlist were byte-equal to the
+record run's. ``.ci/run`` passed on 07375d2 in a fresh clone with an empty
+HOME, in 680 s.
 
 Rebuild of release 1.4
 ----------------------

@@ -49,12 +49,29 @@ and the used flop 0.025 ns after the register mean. The trial lives on branch
 kit's extra DRC rules ran on the GDS of `spare-gated` in a run of their own
 (`make drc-extra`, 862 rules) and found no marker.
 
-The two rows of `signoff/pending` for the crosstalk and the clock spread
-leave once the release run measures them.
+Release 1.5 is commit 07375d2. From a fresh clone of it, beside the locked
+limits, with an empty build folder, `make signoff` with `--release` (run
+`release-1.5`) rebuilt the layout of `spare-gated` byte for byte, with the
+GDS equal by `strmcmp`, and ended in `SIGNOFF PASS pierrot_fbd: 30 passed`
+with the lock check on 2026-12-22. Every own measurement passed, the views
+were read back (806 items agree), the final netlist was proved equal to the
+RTL, and `make signoff` exited 0; `signoff lock` passed after it. The
+crosstalk and clock spread rows of `signoff/pending` were taken out once the
+release run had measured both within their limits, and `signoff/pending` is
+empty. `.ci/run` passed on the same commit in a fresh clone with an empty
+HOME.
+
+Release 1.4 was built twice from commit 18e3f09 in this release's session,
+since the build of its own release run was lost with a replaced machine. The
+two builds' netlists, DEF, SPEF and views are byte-equal, the views' SPEF but
+for its date line, their GDS equal by `strmcmp`, and their final database,
+DEF and netlist equal by SHA-256 to the files of release 1.4's layout that
+the run record Metal-only ECO trial lists (run record Release 1.5).
 
 
 | release | commit | layout run | release run |
 |---|---|---|---|
+| 1.5 | 07375d2 | `spare-gated` | `release-1.5` |
 | 1.4 | 18e3f09 | `spare-reset` | `release-1.4` |
 | 1.3 | b0f0800 | `clock-long` | `release-1.3` |
 | 1.2 | c73f39e | `power-final` | `release-1.2` |
