@@ -76,18 +76,16 @@ foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set ref [get_property $cell ref_name]
     if {[string match sg13g2_slgcp_* $ref] || [string match RM_IHPSG13_* $ref]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    lassign [expr {$net eq "" ? {undriven 0} : [trace $net]}] origin behind_gate
     if {[string match ${spare_prefix}* [get_full_name $cell]]} {
         incr spares
-        set net [get_nets -quiet -of_objects $pin]
-        lassign [expr {$net eq "" ? {undriven 0} : [trace $net]}] origin behind_gate
         if {$origin eq "clk" && $behind_gate} {
             incr spares_gated
         }
         continue
     }
     incr total
-    set net [get_nets -quiet -of_objects $pin]
-    lassign [expr {$net eq "" ? {undriven 0} : [trace $net]}] origin behind_gate
     if {$origin ne "clk"} {
         dict lappend strays $origin [get_full_name $cell]
     }

@@ -30,23 +30,22 @@ def main():
     if not clusters:
         fail(f"no spare cells named {prefix}* in {path}")
 
-    # places of all cells, and the loads of the clock leaves and the reset buffers
+    # places of all cells, and the loads of the reset buffers
     places = {}
     for name, x, y in re.findall(r"^\s*- (\S+) \S+\s*(?:\+ SOURCE \w+ )?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", text, re.M):
         places[name.replace("\\", "")] = (int(x) / scale, int(y) / scale)
     nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if not nets:
         fail(f"no nets in {path}")
-    free = {"leaf": [], "reset": []}
+    free = []
     for block in re.split(r"\n\s*- ", nets.group(1))[1:]:
         head = block.split("+ ROUTED")[0].split(";")[0]
         pins = re.findall(r"\( (\S+) (\S+) \)", head)
         if not pins:
             continue
         driver = pins[0][0].replace("\\", "")
-        kind = "leaf" if driver.startswith("clkbuf_leaf") else "reset" if re.match(r"reset_(tree|ports|main)", driver) else None
-        if kind and len(pins) - 1 < 8 and driver in places:
-            free[kind].append((places[driver], 8 - (len(pins) - 1)))
+        if re.match(r"reset_(tree|ports|main)", driver) and len(pins) - 1 < 8 and driver in places:
+            free.append((places[driver], 8 - (len(pins) - 1)))
 
     makeup = None
     for cluster, cells in clusters.items():
@@ -94,15 +93,13 @@ def main():
         cells = clusters[cluster]
         x = min(cell[2] for cell in cells)
         y = min(cell[3] for cell in cells)
-        nearest = {}
-        for kind, drivers in free.items():
-            distances = [abs(px - x) + abs(py - y) for (px, py), room in drivers]
-            nearest[kind] = f"{min(distances):.0f}" if distances else "none"
+        distances = [abs(px - x) + abs(py - y) for (px, py), room in free]
+        nearest = f"{min(distances):.0f}" if distances else "none"
         lines += [f"   * - ``{prefix}{cluster}_``", f"     - {x:.2f}", f"     - {y:.2f}", f"     - {len(cells)}",
-                  f"     - {nearest['reset']}"]
+                  f"     - {nearest}"]
     total = sum(len(cells) for cells in clusters.values())
     lines += ["", f"{len(clusters)} clusters of {len(makeup)} cells, {total} cells in all. "
-              f"{len(free['reset'])} reset buffers drive fewer than eight loads. "
+              f"{len(free)} reset buffers drive fewer than eight loads. "
               "Distances run along x and y from the cluster's corner to the driver.", ""]
     with open(output, "w") as handle:
         handle.write("\n".join(lines))
