@@ -169,5 +169,12 @@ Not done
 --------
 
 * The kit's density rules were not run, as on every release.
+* A ``make drc-extra`` started on the GDS of ``clock-final-record`` was
+  stopped when the release layout moved to ``spare-gated``; nothing from it
+  is used. The run on ``spare-gated`` above stands for the release.
+* The clock-final trial's sign-off on branch ``eco-trial-1.5`` and the
+  measurements of ``clock-wide-1000`` and ``clock-drivers-800`` on the
+  replaced machine are recorded as far as they ran; the latter two never
+  finished their crosstalk, spread and area before the machine stopped.
 * The trial change was not released, and sign-off's bench fails on its RTL
   (run record Spare flop trial).
