@@ -5,6 +5,7 @@ module tb_top_smoke #(
 );
 
   localparam int MAX_TILES = 4096;
+  localparam int SHIFT_EDGES = 40;
 
   // run settings
   int width;
@@ -18,9 +19,13 @@ module tb_top_smoke #(
   int seed;
   int min_rate;
   bit reset_in_frame;
+  int scan_entry;
 
   logic clk;
   logic rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
 
   logic [31:0]  m_axi_araddr;
   logic [7:0]   m_axi_arlen;
@@ -53,9 +58,9 @@ module tb_top_smoke #(
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_en(1'b0),
-    .test_mode(1'b0),
-    .scan_in(8'd0),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
     .scan_out(scan_out),
     .m_axi_araddr(m_axi_araddr),
     .m_axi_arlen(m_axi_arlen),
@@ -83,9 +88,11 @@ module tb_top_smoke #(
     .m_pix_tready(m_pix_tready)
   );
 
+  realtime half_period = 4.3475ns;
+
   initial begin
     clk = 1'b0;
-    forever #4.3475 clk = ~clk;
+    forever #half_period clk = ~clk;
   end
 
   // frame layout
@@ -131,6 +138,7 @@ module tb_top_smoke #(
   int tiles_requested;
   logic [31:0] requested [MAX_TILES];
   int failures;
+  bit checking = 1'b1;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -143,12 +151,12 @@ module tb_top_smoke #(
       m_axi_arready <= 1'b1;
       if (m_axi_arvalid && m_axi_arready) begin
         bursts.push_back('{m_axi_araddr, 32'(m_axi_arlen) + 1, cycle + longint'(latency)});
-        if (m_axi_arsize != 3'b100 || m_axi_arburst != 2'b01 || m_axi_arcache != 4'b0010
-            || m_axi_arprot != 3'b000 || m_axi_arlen > 8'd15 || !m_axi_arlen[0]) begin
+        if (checking && (m_axi_arsize != 3'b100 || m_axi_arburst != 2'b01 || m_axi_arcache != 4'b0010
+            || m_axi_arprot != 3'b000 || m_axi_arlen > 8'd15 || !m_axi_arlen[0])) begin
           $display("FAIL: burst attributes %h %0d", m_axi_araddr, m_axi_arlen);
           failures++;
         end
-        if ((m_axi_araddr & 32'hfff) + 16 * (32'(m_axi_arlen) + 1) > 4096) begin
+        if (checking && (m_axi_araddr & 32'hfff) + 16 * (32'(m_axi_arlen) + 1) > 4096) begin
           $display("FAIL: burst crosses 4 KB at %h", m_axi_araddr);
           failures++;
         end
@@ -191,6 +199,7 @@ module tb_top_smoke #(
   logic [133:0] held_beat;
   bit frame_error;
   bit frame_dest;
+  bit frame_word_taken;
 
   function automatic logic [133:0] expected_beat(int index);
     int row;
@@ -226,11 +235,12 @@ module tb_top_smoke #(
       m_pix_tready <= $urandom_range(999) >= stall_permille;
       held_valid <= m_pix_tvalid && !m_pix_tready;
       held_beat <= {m_pix_tdest, m_pix_tuser, m_pix_tlast, m_pix_tdata};
-      if (held_valid && (!m_pix_tvalid || held_beat != {m_pix_tdest, m_pix_tuser, m_pix_tlast, m_pix_tdata})) begin
+      if (checking && held_valid
+          && (!m_pix_tvalid || held_beat != {m_pix_tdest, m_pix_tuser, m_pix_tlast, m_pix_tdata})) begin
         $display("FAIL: output changed while stalled");
         failures++;
       end
-      if (m_pix_tvalid && m_pix_tready) begin
+      if (checking && m_pix_tvalid && m_pix_tready) begin
         if (beats_seen == 0) begin
           first_beat_cycle = cycle;
         end
@@ -302,7 +312,9 @@ module tb_top_smoke #(
     words[0] = {15'd0, dest, 16'h0104};
     beats_seen = 0;
     frame_beats = rows * 4 * tiles;
+    frame_word_taken = 1'b0;
     send_packet(words, 1);
+    frame_word_taken = 1'b1;
     while (beats_seen < frame_beats) begin
       @(posedge clk);
     end
@@ -318,6 +330,7 @@ module tb_top_smoke #(
     if (!$value$plusargs("frames=%d", frames)) frames = 1;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("min_rate=%d", min_rate)) min_rate = 0;
+    if (!$value$plusargs("scan_entry=%d", scan_entry)) scan_entry = -1;
     reset_in_frame = $test$plusargs("reset_in_frame");
     vectors = $test$plusargs("vectors");
     void'($urandom(seed));
@@ -342,6 +355,9 @@ module tb_top_smoke #(
     tiles_requested = 0;
     cycle = 0;
     rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
     #1;
     rst_n = 1'b0;
     s_cmd_tvalid = 1'b0;
@@ -375,6 +391,59 @@ module tb_top_smoke #(
       rst_n = 1'b1;
       repeat (3) @(posedge clk);
     end
+
+    // scan test entered in mid-frame
+    if (scan_entry >= 0) begin
+      fork
+        run_frame(1'b1, 1'b0);
+      join_none
+      wait (frame_word_taken);
+      repeat (scan_entry) @(posedge clk);
+      disable fork;
+
+      // the cut frame leaves bursts and beats that the monitors must not judge
+      @(negedge clk);
+      checking = 1'b0;
+      $display("scan entry %0d cycles after the frame word, %0d of %0d beats out", scan_entry, beats_seen,
+               frame_beats);
+
+      // test entry
+      test_mode = 1'b1;
+      @(posedge clk);
+      half_period = 20ns;
+      @(negedge clk);
+      scan_en = 1'b1;
+
+      // shift
+      repeat (SHIFT_EDGES) begin
+        scan_in = 8'($urandom);
+        @(posedge clk);
+        @(negedge clk);
+      end
+
+      // return to mission mode
+      scan_en = 1'b0;
+      scan_in = '0;
+      @(posedge clk);
+      @(negedge clk);
+      test_mode = 1'b0;
+      @(posedge clk);
+      half_period = 4.3475ns;
+
+      // reset, the shortest the return allows
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      if (m_pix_tvalid || m_axi_arvalid || m_axi_rready || s_cmd_tready) begin
+        $display("FAIL: handshake output high in reset");
+        failures++;
+      end
+      rst_n = 1'b1;
+      checking = 1'b1;
+      repeat (3) @(posedge clk);
+    end
+
     for (int f = 0; f < frames; f++) begin
       tiles_requested = 0;
       run_frame(1'(f), f == 1);
