@@ -28,20 +28,25 @@ top_runs=(
   "+width=32 +height=16 +stall=500 +gap=300 +frames=2"
   "+width=1920 +height=8 +error_tile=130 +stall=200 +latency=100"
   "+width=1024 +height=24 +gap=100 +latency=300 +stall=50"
+  "+vectors +scan_entry=12 +frames=2"
+  "+width=144 +height=8 +latency=4 +scan_entry=166"
+  "+width=144 +height=8 +latency=4 +scan_entry=174"
+  "+width=144 +height=8 +latency=4 +scan_entry=226"
 )
 
 passed=0
 failed=0
 
-# one run: its log must end in the bench's pass line
+# one run: the simulator exits with 0 and its log ends in the bench's pass line.
+# poppy reports a failed assertion and runs on to the pass line, and only its exit status shows it.
 check() {
-  local name=$1 pass_line=$2 log=$3
-  if grep -q "^$pass_line\$" "$log"; then
+  local name=$1 pass_line=$2 log=$3 status=$4
+  if [[ $status -eq 0 ]] && grep -q "^$pass_line\$" "$log"; then
     passed=$((passed + 1))
     echo "pass  $name"
   else
     failed=$((failed + 1))
-    echo "FAIL  $name (log $log)"
+    echo "FAIL  $name (exit $status, log $log)"
   fi
 }
 
@@ -51,11 +56,11 @@ if [[ $engine == poppy || $engine == all ]]; then
   for seed in 1 2; do
     poppy sim "${lane_files[@]}" -f "$work/models.f" tests/unit/lane/fbd_lane_tb.sv --top fbd_lane_tb \
       --seed $seed +seed=$seed > "$work/poppy_lane_$seed.log" 2>&1
-    check "poppy lane, seed $seed" "LANE PASS" "$work/poppy_lane_$seed.log"
+    check "poppy lane, seed $seed" "LANE PASS" "$work/poppy_lane_$seed.log" $?
   done
   poppy sim rtl/fbd_clock_gate.sv rtl/fbd_cmd.sv -f "$work/models.f" tests/unit/ctrl/tb_cmd.sv \
     --top tb_cmd --seed 1 > "$work/poppy_cmd.log" 2>&1
-  check "poppy cmd" "CMD PASS" "$work/poppy_cmd.log"
+  check "poppy cmd" "CMD PASS" "$work/poppy_cmd.log" $?
   for lanes in 3 2; do
     index=0
     for run in "${top_runs[@]}"; do
@@ -63,7 +68,7 @@ if [[ $engine == poppy || $engine == all ]]; then
       log=$work/poppy_top_${lanes}_$index.log
       poppy sim -f rtl/files.f -f "$work/models.f" tests/unit/ctrl/tb_top_smoke.sv --top tb_top_smoke \
         -GNUM_LANES=$lanes --seed $((index + 1)) $run > "$log" 2>&1
-      check "poppy top, $lanes lanes, $run" "SMOKE PASS" "$log"
+      check "poppy top, $lanes lanes, $run" "SMOKE PASS" "$log" $?
       index=$((index + 1))
     done
   done
@@ -75,12 +80,12 @@ if [[ $engine == verilator || $engine == all ]]; then
     tests/unit/lane/fbd_lane_tb.sv --Mdir "$work/vl_lane" -o sim > "$work/vl_lane.log" 2>&1
   for seed in 1 2; do
     "$work/vl_lane/sim" +seed=$seed > "$work/verilator_lane_$seed.log" 2>&1
-    check "verilator lane, seed $seed" "LANE PASS" "$work/verilator_lane_$seed.log"
+    check "verilator lane, seed $seed" "LANE PASS" "$work/verilator_lane_$seed.log" $?
   done
   verilator "${options[@]}" --top-module tb_cmd rtl/fbd_clock_gate.sv rtl/fbd_cmd.sv -f "$work/models.f" \
     tests/unit/ctrl/tb_cmd.sv --Mdir "$work/vl_cmd" -o sim > "$work/vl_cmd.log" 2>&1
   "$work/vl_cmd/sim" > "$work/verilator_cmd.log" 2>&1
-  check "verilator cmd" "CMD PASS" "$work/verilator_cmd.log"
+  check "verilator cmd" "CMD PASS" "$work/verilator_cmd.log" $?
   for lanes in 3 2; do
     verilator "${options[@]}" --top-module tb_top_smoke -GNUM_LANES=$lanes -f rtl/files.f -f "$work/models.f" \
       tests/unit/ctrl/tb_top_smoke.sv --Mdir "$work/vl_top_$lanes" -o sim > "$work/vl_top_$lanes.log" 2>&1
@@ -89,7 +94,7 @@ if [[ $engine == verilator || $engine == all ]]; then
       run=${run/RATE/$((lanes * 4000))}
       log=$work/verilator_top_${lanes}_$index.log
       "$work/vl_top_$lanes/sim" $run +seed=$((index + 1)) > "$log" 2>&1
-      check "verilator top, $lanes lanes, $run" "SMOKE PASS" "$log"
+      check "verilator top, $lanes lanes, $run" "SMOKE PASS" "$log" $?
       index=$((index + 1))
     done
   done
@@ -109,7 +114,7 @@ if [[ $engine == probe || $engine == all ]]; then
     log=$work/poppy_probe_$index.log
     poppy sim --timescale 1ns/1ps -f rtl/files.f -f "$work/models.f" "${bench_files[@]}" --top fbd_clock_probe_tb \
       "${random[@]}" $run +period_ns=8.695 > "$log" 2>&1
-    check "poppy probe, $run, start $start" "PROBE PASS" "$log"
+    check "poppy probe, $run, start $start" "PROBE PASS" "$log" $?
   done
 
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique \
@@ -123,7 +128,7 @@ if [[ $engine == probe || $engine == all ]]; then
     [[ $start != zeros ]] && random=(+verilator+rand+reset+2 +verilator+seed+$start)
     log=$work/verilator_probe_$index.log
     "$work/vl_probe/sim" "${random[@]}" $run +period_ns=8.695 > "$log" 2>&1
-    check "verilator probe, $run, start $start" "PROBE PASS" "$log"
+    check "verilator probe, $run, start $start" "PROBE PASS" "$log" $?
   done
 fi
 
