@@ -31,7 +31,10 @@ output port may change only in the time step of a rising edge of ``clk``.
 With ``test_mode`` the reset acts directly, and ``s_cmd_tready`` must be high
 at the second edge after the rise of ``rst_n``. The RTL's own assertions are
 qualified by the internal reset, whose start value is arbitrary, so the bench
-keeps them off until its model first applies that reset. The runs are those
+keeps them off until its model first applies that reset. They also pause from
+the first scan shift edge until the next internal reset, because a shift
+leaves state that has no meaning until that reset. The synthesized netlist
+holds neither the assertions nor this qualifier. The runs are those
 of the design description.
 
 .. list-table::
@@ -155,7 +158,16 @@ Unit benches
 and profiles, error tiles, back-to-back tiles, gaps and resets in flight, and
 checks the write timing in every cycle. ``tests/unit/ctrl`` checks the parser
 on every reject reason and the top on small frames, the 1920-wide workload at
-two and three lanes, back-pressure, an error tile and a reset in a frame.
+two and three lanes, back-pressure, an error tile, a reset in a frame and a
+scan test entered in a frame. That run (``+scan_entry=N``) raises
+``test_mode`` N cycles after the ``FRAME`` word, then ``scan_en``, shifts 40
+edges of random ``scan_in`` at 40 ns, returns as the integration notes'
+section Scan and test gives it with the shortest reset of three edges, sends
+the configuration again and checks the next frames bit-exactly. Its checks of
+the cut frame are off from the entry until the reset. On the RTL before the
+assertions paused in shift, entry 174 at three lanes and entry 226 at two
+lanes (W = 144, H = 8, read latency 4) stopped on the raster's write and read
+check about 20 shift edges in, in both simulators.
 
 ``tests/unit/clocks`` holds the clock gate probe, a top that runs the whole
 testbench and watches the 26 gates that ``clk`` feeds directly. The
@@ -237,6 +249,16 @@ Known weaknesses
   and run in the probe. Sign-off's gate-level runs add their own start
   options, and whether the plusarg of ``test=reset`` takes their place for
   that run was not seen, because those runs need the layout.
+* Of the three RTL assertions that pause in scan shift, only the raster's
+  write and read check was seen to fire in a shift before the pause existed.
+  The raster's one-hot write select and the tile buffer's claim and pop check
+  never fired in any entry tried, so their pause rests on reasoning. The
+  RTL has no scan multiplexers, so a shift opens the clock gates and stills
+  the memories but loads no scan data, and the tile buffer's claim and pop
+  both follow its free-running phase counter. Entries that stop the RTL
+  before the pause fall in narrow windows, 169 to 178 cycles after the
+  ``FRAME`` word at three lanes and 223 to 229 at two, at W = 144, H = 8 and
+  read latency 4, and no entry tried fails at both lane counts.
 * No run starts a frame within about 30 cycles of a reset pulse in
   ``test_mode``, so the phantom tile of ``u_tile_buf.claim_third`` never
   meets a real one.

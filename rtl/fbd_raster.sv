@@ -320,12 +320,26 @@ module fbd_raster #(
     assign pin_addr[m] = macro_addr;
     assign pin_din[m] = macro_din;
 
+`ifndef SYNTHESIS
+    // a scan shift loads the flops outside the slot schedule, and their state means nothing until the
+    // next reset, so the checks pause from the first shift edge until then.
+    logic checks_on;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        checks_on <= 1'b1;
+      end else begin
+        checks_on <= checks_on && !scan_en;
+      end
+    end
+
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert ((select & (select - 1'b1)) == '0);
         assert (!(write_any && read_bank[BANK]));
       end
     end
+`endif
   end
 
   fbd_sram_512x64 u_bank0_ram0 (

@@ -378,11 +378,25 @@ module fbd_tile_buf #(
     end
   end
 
+`ifndef SYNTHESIS
+  // a scan shift loads the flops outside the slot schedule, and their state means nothing until the
+  // next reset, so the check pauses from the first shift edge until then.
+  logic checks_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end else begin
+      checks_on <= checks_on && !scan_en;
+    end
+  end
+
   // a lane read never meets a queue write
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(claim_now && pop));
     end
   end
+`endif
 
 endmodule
