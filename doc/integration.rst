@@ -289,8 +289,9 @@ Clock
 up to 25 MHz (40 ns) in scan shift. The block was timed at both corners with a
 setup uncertainty of 0.26 ns, a hold uncertainty of 0.05 ns and a derate of 5%
 on cell and net delays. The jitter of the SoC's clock at ``clk`` must fit
-within that uncertainty. Sign-off's ``slack`` check gives a setup slack of
-+0.770 ns at the slow corner and a hold slack of +0.026 ns at the fast corner.
+within that uncertainty. On the delivered layout (run ``spare-gated``),
+sign-off's ``slack`` check gives a setup slack of +0.929 ns at the slow corner
+and a hold slack of +0.054 ns at the fast corner.
 
 The ``clk`` pin drives two kinds of tree inside the block. The register tree
 starts at a root buffer. Every clock gate is placed at the centre of the
@@ -548,14 +549,20 @@ R1 the first after it to sample ``rst_n`` high.
   release is taken as soon as ``s_cmd_tready`` rises. With ``test_mode``
   high, ``s_cmd_tready`` rises just after the first edge that follows the
   rise of ``rst_n``.
+* A reset returns the geometry, the bases and every profile to their reset
+  values, and a ``FRAME`` after ``GEOMETRY`` and ``BASES`` alone is decoded
+  with profiles of zero width and reports no error. After a reset of the
+  block, the sequencer sends ``GEOMETRY``, ``BASES`` and every ``PROFILE``
+  that its frames use before the next ``FRAME``.
 * The memory fabric's read port toward the block must be reset by the same
   ``rst_n``. A beat of a read issued before a reset would otherwise be taken
   as data of the next frame.
 * Inside the block, ``rst_n`` reaches the synchronizer's first stage within
   4.0 ns, a maximum delay of the constraints.
 * The reset reaches the output ports within their output budgets in the
-  cycle in which it is applied. ``make reset-timing`` gives a slack of
-  +2.006 ns at the slow corner and +0.654 ns (hold) at the fast corner.
+  cycle in which it is applied. On the delivered layout (run
+  ``spare-gated``), ``make reset-timing`` gives a slack of +2.152 ns at the
+  slow corner and +0.651 ns (hold) at the fast corner.
 * In test mode the synchronizer is bypassed and ``rst_n`` clears every
   flop directly. The shift constraints time it like the scan inputs, with
   an input delay of 10 ns.

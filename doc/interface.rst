@@ -136,7 +136,8 @@ while ``m_axi_arvalid`` is high and ``m_axi_arready`` low, and holds
 Read requests
 -------------
 
-A frame is read tile row by tile row, luma rows first. Bursts carry at most
+A frame is read tile row by tile row, luma rows first, each row in ascending
+address order. Bursts carry at most
 16 beats (8 tiles), never cross a 4 KB boundary and never run past the end of
 a tile row. The block uses one ID, so read data must return in request order.
 Several bursts may be outstanding, up to 128 tiles in all.
@@ -195,8 +196,9 @@ Outcomes where requests meet
      - outcome
    * - a packet arrives during a frame
      - ``s_cmd_tready`` stays low until the frame's last beat has been
-       accepted, then the packet is taken. This holds for every opcode,
-       ``FRAME`` included.
+       accepted, and the packet is taken at the earliest edge that the
+       specification gives (section Command packets). This holds for every
+       opcode, ``FRAME`` included.
    * - a profile is rewritten while tiles use it
      - cannot happen, because packets wait for the end of the frame and a
        frame ends only after its last tile has left the lanes

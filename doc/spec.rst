@@ -23,7 +23,7 @@ multiple of 8 from 8 to 720. Each plane is cut into tile rows four lines
 tall, so a frame has H/4 luma tile rows and H/8 chroma tile rows, and every
 tile row holds W/16 tiles. Tile row ``r`` of a plane starts at
 ``base + r * pitch``, where ``base`` is the plane's base address. The tiles of
-a row lie at consecutive 32-byte addresses.
+a row lie at consecutive 32-byte addresses. Addresses are taken modulo 2^32.
 
 The tile rows of a frame are numbered in the order in which they are output,
 luma rows first. This global row number ``g`` runs from 0 to 3H/8 - 1 and
@@ -166,7 +166,9 @@ therefore takes ``(R - 1) x 640 + 480`` cycles from its first to its last
 output beat at full rate. Against the goal of 12,000 samples per 1,000
 cycles, which allows ``R x 640`` cycles, this leaves 160 cycles for the whole
 frame, whatever ``R`` is. Any lane stall in the frame's steady state uses up
-this allowance.
+this allowance. The goal applies to frames 1920 wide. Rows of few tiles run
+below it, because the fill and drain of a short row take the two banks in
+turn.
 
 The testbench's workload run outputs a frame 1920 x 16 (four luma rows and
 two chroma rows, ``R = 6``), ideally 46,080 samples in 3,680 cycles, or
@@ -397,22 +399,24 @@ Command packets
 Packets are words on the 32-bit command stream. ``s_cmd_tuser`` marks the
 first word of every packet and ``s_cmd_tlast`` its last word. Word 0 is the
 header: opcode in bits 7:0, packet length in words (header included) in bits
-15:8, and an argument in bits 18:16. Other header bits are ignored.
+15:8, and an argument in bits 18:16. Other header bits are ignored. An
+argument bit that the opcode does not use is ignored.
 
 =======  ============  ======  ================================================
 opcode   name          length  payload and checks
 =======  ============  ======  ================================================
 0x01     ``GEOMETRY``  2       word 1: W in bits 10:0, H in bits 26:16. W a
                                multiple of 16 from 16 to 1920, H a multiple of
-                               8 from 8 to 720.
+                               8 from 8 to 720. Other bits are ignored.
 0x02     ``BASES``     4       words 1 to 3: luma base, chroma base, pitch.
                                Bits 4:0 of each are zero.
 0x03     ``PROFILE``   5       header bits 18:16: profile index. Words 1 to 4:
                                byte ``c`` (``c = 0`` to 15) in bits
                                ``8(c mod 4) + 7 : 8(c mod 4)`` of word
                                ``1 + c div 4``, with ``w[c]`` in bits 3:0,
-                               ``s[c]`` in bits 6:4 and bit 7 zero. Every
-                               ``w[c]`` is at most 8 and their sum at most 56.
+                               ``s[c]`` in bits 6:4 and bit 7 zero. A set bit
+                               7 fails the check. Every ``w[c]`` is at most 8
+                               and their sum at most 56.
 0x04     ``FRAME``     1       header bit 16: ``m_pix_tdest``. A ``GEOMETRY``
                                packet (W is not 0) and a ``BASES`` packet
                                have been accepted since reset.
@@ -435,10 +439,11 @@ follow, so a block reset alone behind a running sequencer cannot start a frame
 of zero tiles or read from address 0.
 
 The parser takes no word while a frame is in progress, from the accepted
-``FRAME`` packet until the cycle after that frame's last beat has left. It
-holds ``s_cmd_tready`` low for at least one cycle after every word with
-``s_cmd_tlast``. Configuration and
-profiles therefore never change under a frame.
+``FRAME`` packet until the cycle after that frame's last beat has left. If the
+last beat is taken at edge L, the next command word is taken at edge L + 2 at
+the earliest. The parser holds ``s_cmd_tready`` low for at least one cycle
+after every word with ``s_cmd_tlast``. Configuration and profiles therefore
+never change under a frame.
 
 Reset
 -----
