@@ -8,32 +8,32 @@ Its ports, command set and the outcomes where requests meet are described in
 the Pierrot-FBD interface description, and its internal design in the
 Pierrot-FBD specification.
 
-Release 1.5 keeps release 1.4's outline, pins, RTL and spare clusters, so it
-takes the place of release 1.4 in the SoC floorplan. It balances the clock
-tree on the kit's via and sheet resistances, routes long clock nets with room
-against crosstalk, clocks every spare flop behind its cluster's clock gate
-(section Spare cells), and keeps the clock network fixed through the ECO
-(section Metal-only ECO). Both modes' constraints add one case analysis, which
-times the cluster gates open (section Spare cells).
+Release 1.6 delivers the layout of release 1.5, run ``spare-gated``, byte for
+byte, so its views take the place of release 1.5's unchanged. Its release
+run ``release-1.6``, from a fresh clone of commit a34e1d3, rebuilt that layout
+and ended in ``SIGNOFF PASS pierrot_fbd: 30 passed`` with the release bars
+(run record Release 1.6).
 
-Release 1.5 delivers the layout of run ``spare-gated``. Its whole sign-off ran
-by ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on commit 2e38a9c and
-ended in ``SIGNOFF PASS pierrot_fbd: 29 passed``, the outline and power goals
-included, and every own measurement passed. The register clock spread is
-0.198 ns at the slow corner, within the project's 0.25 ns, the worst net of
-the crosstalk check moves by 0.191 of the supply against 0.2, the standard
-cells with the clock network take 33.354 mW at full load against 33.5 mW, and
-``make cell-area`` gives 793,074.2 um2 of standard cells with the spares,
-decap cells and fill apart, within release 1.1's 799,376 um2. The release run
-``release-1.5``, from a fresh clone of commit 07375d2, rebuilt that layout
-byte for byte and ended in ``SIGNOFF PASS pierrot_fbd: 30 passed`` with the
-release bars (run record Release 1.5).
+Release 1.5 kept release 1.4's outline, pins, RTL and spare clusters. It
+balances the clock tree on the kit's via and sheet resistances, routes long
+clock nets with room against crosstalk, clocks every spare flop behind its
+cluster's clock gate (section Spare cells), and keeps the clock network fixed
+through the ECO (section Metal-only ECO). Both modes' constraints add one case
+analysis, which times the cluster gates open (section Spare cells). The
+register clock spread is 0.198 ns at the slow corner, within the project's
+0.25 ns, the worst net of the crosstalk check moves by 0.191 of the supply
+against 0.2, the standard cells with the clock network take 33.354 mW at full
+load against 33.5 mW, and ``make cell-area`` gives 793,074.2 um2 of standard
+cells with the spares, decap cells and fill apart, within release 1.1's
+799,376 um2 (run ``spare-gated``).
 
-The sections Spare cells and Metal-only ECO, and this introduction, give the
-figures of run ``spare-gated``. The other sections were not renewed for
-release 1.5: their figures name the run that gave them, mostly release 1.4's
-``spare-reset`` or ``spare-final``, and the release notes give release 1.5's
-own figures for timing, power, IR drop, crosstalk and the clock spread.
+The sections Spare cells and Metal-only ECO, this introduction, and the
+slack and reset figures of the sections Clock and Reset give the figures of
+run ``spare-gated``. The other sections were not renewed for release 1.5:
+their figures name the run that gave them, mostly release 1.4's
+``spare-reset`` or ``spare-final``, and the release notes give the delivered
+layout's own figures for timing, power, IR drop, crosstalk and the clock
+spread.
 
 Release 1.4 delivered the layout of run ``spare-reset``, whose whole sign-off
 ended in ``SIGNOFF PASS pierrot_fbd: 29 passed`` and which the release run
@@ -578,12 +578,14 @@ internal and need nothing from the SoC.
 
 The clear pins also reach the data inputs of other registers, the memories and
 the clock gates through logic. ``make reset-timing`` times these paths as
-launched at edge E1 + 1, 13,267 endpoints in 27 groups. At the fast corner
-every group meets hold, the worst (``u_raster`` cleared) by +0.708 ns. At the
-slow corner ten groups miss setup, and each carries one of the two reasons that
-the specification's section Reset allows: the capturing register is cleared by
-the same reset and still held at edge E1 + 2, or it is a lane data register,
-which is read only after a new load behind a valid bit that the reset clears.
+launched at edge E1 + 1, 13,267 endpoints in 27 groups. The figures below are
+those of the delivered layout (run ``spare-gated``, as rebuilt by the release
+run ``release-1.6``). At the fast corner every group meets hold, the worst
+(``u_axi_rd`` scan) by +0.606 ns. At the slow corner eight groups miss setup,
+and each carries one of the two reasons that the specification's section
+Reset allows: the capturing register is cleared by the same reset and still
+held at edge E1 + 2, or it is a lane data register, which is read only after
+a new load behind a valid bit that the reset clears.
 
 .. list-table::
    :header-rows: 1
@@ -595,54 +597,43 @@ which is read only after a new load behind a valid bit that the reset clears.
      - reason
    * - ``u_axi_rd`` cleared
      - 145
-     - -0.947
+     - -0.489
      - cleared by the same reset
    * - ``u_cmd`` cleared
      - 2,104
-     - -0.655
+     - -0.453
      - cleared by the same reset
    * - ``u_lane[0]`` cleared
      - 215
-     - -0.322
+     - -0.311
      - cleared by the same reset
    * - ``u_lane[1]`` cleared
      - 215
-     - -0.178
+     - -0.080
      - cleared by the same reset
    * - ``u_lane[2]`` cleared
      - 215
-     - -0.185
-     - cleared by the same reset
-   * - ``u_raster`` cleared
-     - 1,337
-     - -0.142
-     - cleared by the same reset
-   * - ``u_tile_buf`` cleared
-     - 905
-     - -0.202
+     - -0.132
      - cleared by the same reset
    * - ``u_lane[0]`` uncleared
      - 615
-     - -1.385
+     - -0.812
      - lane data register
    * - ``u_lane[1]`` uncleared
      - 615
-     - -1.272
+     - -0.753
      - lane data register
    * - ``u_lane[2]`` uncleared
      - 615
-     - -1.232
+     - -0.755
      - lane data register
 
-The other 17 groups meet setup, the worst (``u_raster`` gate) by +0.660 ns.
-On run ``spare-final`` seven groups missed setup, the worst by 1.149 ns, and
-``u_raster`` and ``u_tile_buf`` cleared met it. Why these paths lost up to
-0.7 ns between the two runs was not analysed, and every group that misses
-still carries its reason.
+The other 19 groups meet setup, the worst (``u_raster`` cleared) by
++0.105 ns.
 
 Both reasons rest on checks of their own. The clear reaches every one of the
-5,136 registers that the reset clears at least 5.568 ns before their capture
-edge E1 + 2 at the slow corner and 7.129 ns before it at the fast corner,
+5,136 registers of the cleared groups at least 5.592 ns before their capture
+edge E1 + 2 at the slow corner and 7.101 ns before it at the fast corner,
 and sign-off's removal check keeps the release from acting at that edge.
 ``make reset-xinject`` asserts the reset in mid-frame, sets every one of the
 1,845 lane data registers of the three uncleared groups to X at edge E1 + 2

@@ -1,6 +1,30 @@
 Pierrot-FBD release notes
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 keeps the layout of release 1.5, run ``spare-gated``, byte for
+byte, with the same outline, pins and figures. The raster's and the
+tile buffer's assertions pause from the first scan shift edge until the next
+internal reset, so an RTL simulation of a scan test entered in mid-frame runs
+clean. The pause is simulation-only and the synthesized netlist is
+byte-equal to release 1.5's. The smoke bench enters the scan test in
+mid-frame at both lane counts. The limits give a planned size of 32,000
+cells, and sign-off's size check passes 28,003 logic cells against at most
+48,000. The specification, the interface description and the integration
+notes state the command, read and rate rules that they had left open (run
+record Release 1.6).
+
+Release 1.6 is commit a34e1d3. Its release run, ``make signoff`` with
+``--release`` from a fresh clone beside the locked limits with an empty build
+folder, rebuilt the layout of spare-gated byte for byte, with the GDS equal
+by ``strmcmp``, and ended in ``SIGNOFF PASS pierrot_fbd: 30 passed`` with the
+lock check. Every own measurement passed with release 1.5's figures, the
+views were read back (806 items agree), the final netlist was proved equal to
+the changed RTL, ``make signoff`` exited 0 and ``signoff lock`` passed (run
+record Release 1.6).
+
 Release 1.5
 -----------
 

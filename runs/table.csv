@@ -100,3 +100,5 @@ eco-trial-1.5,2026-12-22,81cfdbe,metal eco,0.582,0.000,0.042,,0,,,"metal-only EC
 eco-trial-1.5g,2026-12-22,b7ab5e8,metal eco,0.929,0.000,0.054,,0,,,"metal-only ECO trial on spare-gated, branch eco-trial-1.5g, not released (run record Spare flop trial): bank-1 sequence bit on spare_17_11 with its cluster gate tied open and an XOR of cluster 23; 9 nets routed again, no clock net, base-layer XOR empty, ECO netlist equivalent to the changed RTL, sign-off drc, lvs, slack, electrical and frozen passed, clock report passed (+0.025 ns); base netlist's proof without answer; sign-off's bench fails on the changed RTL"
 release-1.5-stopped,2026-12-22,4f02746,stopped,,,,,,,,"release run from a fresh clone of 4f02746, stopped in its sign-off when CI on the same commit failed the floorplan check's bad input register_unclocked, whose expected words still had the plural of the release 1.4 count (mended in 346fd7e); its final DEF and netlist were byte-equal to spare-gated's"
 release-1.5,2026-12-22,07375d2,signed off,0.929,0.000,0.054,,0,811509,38861,"fresh clone beside the locked limits and empty build; make signoff SIGNOFF_FLAGS=--release VIEWS_RUN=release-1.5: SIGNOFF PASS 30 passed (lock), every own measurement passed, views 806 agree, final netlist equivalent, exit 0; signoff lock passed; same layout as spare-gated byte for byte, GDS equal by strmcmp"
+main-rebuild-1.6,2026-12-23,db37ff0,gds,,,,,,,,"make gds of main from an empty build on a replaced machine, RTL of release 1.5: final database, DEF and netlist equal by SHA-256 to the recorded base files of spare-gated; the comparison base of the release run"
+release-1.6,2026-12-23,a34e1d3,signed off,0.929,0.000,0.054,,0,811509,38861,"fresh clone beside the locked limits and empty build; make signoff SIGNOFF_FLAGS=--release VIEWS_RUN=release-1.6: SIGNOFF PASS 30 passed (lock, size at 32,000 planned), every own measurement passed, views 806 agree, final netlist equivalent to the changed RTL, exit 0; signoff lock passed; synthesized netlist and layout byte-equal to main-rebuild-1.6, GDS equal by strmcmp"

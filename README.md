@@ -15,62 +15,44 @@ The clock network's routes, every other net hidden, are drawn in [doc/clock_rout
 
 ## Status
 
-Release 1.5 keeps the outline, pins, RTL and spare clusters of release 1.4, so
-it drops into the SoC floorplan in its place, and meets every target again.
-Release 1.4 had missed two that release 1.3 met, the glitch limit on two
-clock nets and the register clock spread. The clock tree is now balanced on
-the kit's via and sheet resistances, which the extraction and sign-off take
-(run record Clock spread). Long clock nets are judged on their length in the
-tree stage's global route and take a stronger driver with a wider or wider
-spaced route (run record Crosstalk on the clock network). Every spare flop is
-clocked in the base masks behind its cluster's clock gate, which a tie holds
-shut and the constraints time open, so a spare flop goes into service in
-metal without a change of the clock network and draws no clock power until
-then (run record Spare flop clock). The ECO fixes the clock network and every
-register before its repairs and fails on any change of them (run record ECO
-clock rule). The layout is that of run `spare-gated`.
+Release 1.6 keeps the layout of release 1.5, run `spare-gated`, byte for
+byte, so it drops into the SoC floorplan in its place. Its RTL changes in
+simulation alone: the raster's and the tile buffer's assertions pause from
+the first scan shift edge until the next internal reset, so a scan test
+entered in mid-frame no longer stops the simulation, and the synthesized
+netlist is byte-equal to release 1.5's. The limits give the planned size of
+32,000 cells that the requirements give, and the documents close gaps in the
+command, read and rate rules (run record Release 1.6).
 
-The whole sign-off run on `spare-gated` (`make signoff` with `--record` on
-commit 2e38a9c) ended in `SIGNOFF PASS pierrot_fbd: 29 passed`, with setup
-slack +0.929 ns, hold slack +0.054 ns and sign-off's power figure at
-40.69 mW, and every own measurement passed, so `make signoff` exited 0. The
-register spread is 0.198 ns at the slow corner, the worst simulated net of
-`make crosstalk` moves by 0.191 of the supply, the standard cells with the
-clock network take 33.354 mW at full load, and the standard-cell area is
-793,074 um2 with spares, decap cells and fill apart.
+Release 1.6 is commit a34e1d3, and every figure below comes from its release
+run `release-1.6`. From a fresh clone beside the locked limits, with an empty
+build folder, `make signoff` with `--release` rebuilt the layout of
+`spare-gated` byte for byte, with the GDS equal by `strmcmp`, and ended in
+`SIGNOFF PASS pierrot_fbd: 30 passed` with the lock check, setup slack
++0.929 ns, hold slack +0.054 ns and sign-off's power figure at 40.69 mW.
+Every own measurement passed, the views were read back (806 items agree),
+the final netlist was proved equivalent to the changed RTL, `make signoff`
+exited 0 and `signoff lock` passed after it. The register spread is
+0.198 ns at the slow corner, the worst simulated net of `make crosstalk`
+moves by 0.191 of the supply, the standard cells with the clock network take
+33.354 mW at full load, and the standard-cell area is 793,074 um2 with
+spares, decap cells and fill apart. `signoff/pending` is empty.
 
-The metal-only ECO stage put cluster 17's spare flop into service on this
-layout, the cluster farthest from a free clock load on release 1.4, with a
-bank-1 sequence bit in `m_pix_tdata[120]`: 2 spares, 9 nets routed again and
-no clock net, no base-layer difference, the changed netlist equivalent to the
-changed RTL, sign-off's DRC, LVS, slack, electrical and frozen checks passed
-and the used flop 0.025 ns after the register mean. The trial lives on branch
+Every spare flop is clocked in the base masks behind its cluster's clock
+gate, which a tie holds shut and the constraints time open, so a spare flop
+goes into service in metal without a change of the clock network (run record
+Spare flop clock). The metal-only ECO stage put cluster 17's spare flop into
+service on this layout with a bank-1 sequence bit in `m_pix_tdata[120]`: 2
+spares, 9 nets routed again and no clock net, no base-layer difference, the
+changed netlist equivalent to the changed RTL, and sign-off's DRC, LVS,
+slack, electrical and frozen checks passed. The trial lives on branch
 `eco-trial-1.5g` and was not released (run record Spare flop trial). The
-kit's extra DRC rules ran on the GDS of `spare-gated` in a run of their own
-(`make drc-extra`, 862 rules) and found no marker.
-
-Release 1.5 is commit 07375d2. From a fresh clone of it, beside the locked
-limits, with an empty build folder, `make signoff` with `--release` (run
-`release-1.5`) rebuilt the layout of `spare-gated` byte for byte, with the
-GDS equal by `strmcmp`, and ended in `SIGNOFF PASS pierrot_fbd: 30 passed`
-with the lock check on 2026-12-22. Every own measurement passed, the views
-were read back (806 items agree), the final netlist was proved equal to the
-RTL, and `make signoff` exited 0; `signoff lock` passed after it. The
-crosstalk and clock spread rows of `signoff/pending` were taken out once the
-release run had measured both within their limits, and `signoff/pending` is
-empty. `.ci/run` passed on the same commit in a fresh clone with an empty
-HOME.
-
-Release 1.4 was built twice from commit 18e3f09 in this release's session,
-since the build of its own release run was lost with a replaced machine. The
-two builds' netlists, DEF, SPEF and views are byte-equal, the views' SPEF but
-for its date line, their GDS equal by `strmcmp`, and their final database,
-DEF and netlist equal by SHA-256 to the files of release 1.4's layout that
-the run record Metal-only ECO trial lists (run record Release 1.5).
-
+kit's extra DRC rules ran on the GDS of `spare-gated` (`make drc-extra`, 862
+rules) and found no marker.
 
 | release | commit | layout run | release run |
 |---|---|---|---|
+| 1.6 | a34e1d3 | `spare-gated` | `release-1.6` |
 | 1.5 | 07375d2 | `spare-gated` | `release-1.5` |
 | 1.4 | 18e3f09 | `spare-reset` | `release-1.4` |
 | 1.3 | b0f0800 | `clock-long` | `release-1.3` |
@@ -101,6 +83,10 @@ What is open or was not checked:
   but their clock, so this adds checks and removes none, but a timing of the
   block as it stands in silicon sees them unclocked, and the timer warns once
   a gate (section Spare cells of the integration notes).
+- Of the three RTL assertions that now pause in scan shift, only the
+  raster's write and read check was seen to fire in a mid-frame test entry
+  before the pause. The other two never fired in any entry tried, so their
+  pause rests on reasoning (verification description, Known weaknesses).
 - In the trial, the base netlist's equivalence proof against the changed RTL
   ended without an answer rather than showing the difference, which only the
   trial's bench shows, and sign-off's bench fails on the changed RTL, whose
@@ -139,10 +125,11 @@ What is open or was not checked:
 
 ## Targets and results
 
-Figures of run `spare-gated`: the whole sign-off run and the measurements,
+Figures of the release run `release-1.6` on commit a34e1d3, which rebuilt
+the layout of run `spare-gated`: the whole sign-off run and the measurements,
 views, view read-back, clock report and equivalence proof made with it by
-`make signoff` with `--record` on commit 2e38a9c. Earlier releases' figures
-are in the release notes.
+`make signoff` with `--release`. Earlier releases' figures are in the release
+notes.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -159,7 +146,7 @@ are in the release notes.
 | X in the lanes' data registers at reset | no X at a port, a memory or another register | none but the listed flags, frame exact | `make reset-xinject` |
 | lanes' data registers after a reset at any cycle | write ports of two lanes with free data registers agree | proved on the RTL by induction, for a reset one cycle long | `make lane-proof` |
 | crosstalk on the reset and clock trees | below 0.2 of the supply at both corners | 0.191 on reset net `reset_tree_234442`, 0.130 on the worst clock net | `make crosstalk` |
-| clock network through the ECO | no clock cell or register moved or changed | 10,082 unchanged | `make clock-network` |
+| clock network through the ECO | no clock cell or register moved or changed | 10,096 unchanged | `make clock-network` |
 | grid current density | within the technology LEF's DC limits | 15.6% of the limit (Metal1 rail) | `make grid-em` |
 | antennas, kit's stricter deck | no marker | 0 markers, 31 rules | `make antenna-strict` |
 | throughput | at least 12,000 samples per 1,000 cycles | 12,521 | testbench `test=workload` |
@@ -177,7 +164,7 @@ are in the release notes.
 | DRC, LVS | no marker | 0 markers, LVS clean | sign-off `drc`, `lvs` |
 | coverage | 90% lines and branches | 100% and 100% | sign-off `coverage` |
 | mutants | 85% of all, 70% of control | 86.7% and 95% | sign-off `mutants` |
-| size | about 32,000 cells planned | 28,003 logic cells, 29,757 after synthesis, 38,861 placed | sign-off `size`, `placement` |
+| size | about 32,000 cells planned, so at most 48,000 logic cells | 28,003 logic cells, 29,757 after synthesis, 38,861 placed | sign-off `size`, `placement` |
 
 ## Documents
 
