@@ -282,8 +282,11 @@ refused there (refusal case ``gate_closed_connect``).
 Open
 ----
 
-* The trial was not released. The change lives on branch ``eco-trial-1.5g``
-  only.
+* The trial was not released. Branch ``eco-trial-1.5g`` was never merged into
+  the main line, so the change list
+  ``flow/changes/bank1_sequence.txt``, the changed RTL and the trial's script
+  ``scripts/spare_flop_clock.tcl`` are not in the repository. This record
+  describes them.
 * The base netlist was not shown non-equivalent to the changed RTL by the
   proof. The bench shows the difference at bit 120 of every second bank-1
   beat.

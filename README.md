@@ -45,10 +45,11 @@ Spare flop clock). The metal-only ECO stage put cluster 17's spare flop into
 service on this layout with a bank-1 sequence bit in `m_pix_tdata[120]`: 2
 spares, 9 nets routed again and no clock net, no base-layer difference, the
 changed netlist equivalent to the changed RTL, and sign-off's DRC, LVS,
-slack, electrical and frozen checks passed. The trial lives on branch
-`eco-trial-1.5g` and was not released (run record Spare flop trial). The
-kit's extra DRC rules ran on the GDS of `spare-gated` (`make drc-extra`, 862
-rules) and found no marker.
+slack, electrical and frozen checks passed. The trial ran on branch
+`eco-trial-1.5g` of a working clone and was not released. The kit's extra
+DRC rules ran on the GDS of `spare-gated` (`make drc-extra`, 862 rules) and
+found no marker. `.ci/run` passed on commit a34e1d3 in a fresh clone with an
+empty HOME, in 879 s.
 
 | release | commit | layout run | release run |
 |---|---|---|---|
@@ -87,6 +88,9 @@ What is open or was not checked:
   raster's write and read check was seen to fire in a mid-frame test entry
   before the pause. The other two never fired in any entry tried, so their
   pause rests on reasoning (verification description, Known weaknesses).
+- The trial's branch was never merged, so its change list, changed RTL and
+  cluster measure script are not in the repository and the trial cannot be
+  repeated from it; the run record Spare flop trial describes them.
 - In the trial, the base netlist's equivalence proof against the changed RTL
   ended without an answer rather than showing the difference, which only the
   trial's bench shows, and sign-off's bench fails on the changed RTL, whose
