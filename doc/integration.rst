@@ -9,7 +9,7 @@ the Pierrot-FBD interface description, and its internal design in the
 Pierrot-FBD specification.
 
 Release 1.6 delivers the layout of release 1.5, run ``spare-gated``, byte for
-byte, so its views take the place of release 1.5's unchanged. Its release
+byte, so it takes the place of release 1.5 in the SoC floorplan. Its release
 run ``release-1.6``, from a fresh clone of commit a34e1d3, rebuilt that layout
 and ended in ``SIGNOFF PASS pierrot_fbd: 30 passed`` with the release bars
 (run record Release 1.6).
@@ -28,8 +28,8 @@ cells with the spares, decap cells and fill apart, within release 1.1's
 799,376 um2 (run ``spare-gated``).
 
 The sections Spare cells and Metal-only ECO, this introduction, and the
-slack and reset figures of the sections Clock and Reset give the figures of
-run ``spare-gated``. The other sections were not renewed for release 1.5:
+slack, reset and reset path figures of the sections Clock and Reset give the
+figures of run ``spare-gated``. The other sections were not renewed for release 1.5:
 their figures name the run that gave them, mostly release 1.4's
 ``spare-reset`` or ``spare-final``, and the release notes give the delivered
 layout's own figures for timing, power, IR drop, crosstalk and the clock

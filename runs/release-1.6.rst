@@ -22,6 +22,15 @@ checks, which synthesis does not read, and the synthesized netlist is
 byte-equal to that of release 1.5 (``cmp`` of the two builds' netlists,
 SHA-256 ``751d4bf3...``).
 
+A first form of the pause held its flop in a simulation-only block of its
+own, beside the assertions' block. Sign-off's ``design`` check refused it
+(``1 places where one tool reads other code than another, assertions aside:
+rtl/fbd_raster.sv:255``), so the flop now sits in the same block as the
+checks it pauses, one beside each check block. A partial sign-off on the
+changed RTL (``--only lock,design,bench,coverage,mutants,gatesim,rtl`` in a
+folder of its own, 5 min 23 s) then passed all seven checks, with the same
+five mutant survivors as release 1.5.
+
 The smoke bench enters the scan test N cycles after the ``FRAME`` word
 (``+scan_entry=N``), shifts 40 edges at 40 ns, returns with a reset of three
 edges and checks the next frames bit-exactly. Four runs were added, in both
